@@ -329,7 +329,9 @@ Header
      - reserved
      - sent as zero, ignored
 
-The entropy decoder resolves the picture-level overlap rules (the picture
+A picture is a whole number of macroblock rows, so ``PIC_LAST`` is always on
+a macroblock of the last column. The entropy decoder resolves the
+picture-level overlap rules (the picture
 quantizer, ``CONDOVER`` and the per-macroblock overlap flag) into
 ``OVERLAP``. Macroblocks are sent in raster order. The macroblock position
 is counted from the last ``PIC_START`` with the picture width that was copied

@@ -1,0 +1,1 @@
+from .irec_model import *
