@@ -98,8 +98,13 @@ First review
      - DC-only macroblocks still need 48 formatter beats, so "never stalled
        while ``smp_ready`` is high" is false for sparse streams.
      - medium
-     - The acceptance rule is max(B, 48) + 2 cycles at 8 points and
-       max(B, 96) + 2 at 4, averaged over eight macroblocks.
+     - The acceptance rule is the sum over the blocks of max(B_k, R) + 2
+       cycles, R being 8 at 8 points and 16 at 4, averaged over eight
+       macroblocks. The plan's max(B, 48) held only for evenly spread beats:
+       with the planned two-block inverse-scan buffer, a macroblock with most
+       of its beats in one block takes longer, as the front half's own
+       stream tests showed (3,178 cycles against 2,602 on a random sparse
+       picture).
      - bench ``sparse``
      - not run yet
    * - R11

@@ -217,13 +217,13 @@ unless the table says otherwise.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 16
+     - 24
      - shift clock
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 24
      - shift clock
      - south
      - scan chain outputs; tied low in the RTL, driven after scan insertion
@@ -408,12 +408,18 @@ if its last macroblock had carried ``PIC_LAST``.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-Let B be the number of beats of a macroblock. With ``smp_ready`` high and a
-beat offered in every cycle, the first beats of successive macroblocks of one
-picture are accepted at a mean interval of at most max(B, 48) + 2 cycles with
-``TRANSFORM_POINTS`` = 8, and max(B, 96) + 2 cycles with 4, averaged over any
-eight or more consecutive macroblocks away from the start and end of a
-picture. A stream of fully coded macroblocks is therefore accepted without a
+Let B_k be the number of beats of block k of a macroblock, and R be 8 with
+``TRANSFORM_POINTS`` = 8 and 16 with 4 (the cycles the transform needs for one
+block). The inverse-scan buffer holds two blocks, so a block can be written
+while the one before it is read out, and each block occupies the link for at
+least R cycles. With ``smp_ready`` high and a beat offered in every cycle, the
+first beats of successive macroblocks of one picture are therefore accepted at
+a mean interval of at most max(the sum over k of max(B_k, R), S) + 2
+cycles, averaged over any eight or more consecutive macroblocks away from the
+start and end of a picture. S is 0 with ``MODE.HSMOOTH`` clear and 97 with it
+set, because the horizontal edges are smoothed in a pass of their own. That is
+192 cycles for a fully coded macroblock, and 48 (or 96) for one with only DC
+coefficients. A stream of fully coded macroblocks is therefore accepted without a
 stall. The picture start and the flush stall the link as described below.
 The first sample of a macroblock group leaves within 400 cycles after the
 last beat of the macroblock to its right has been accepted (of that

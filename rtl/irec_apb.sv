@@ -145,8 +145,10 @@ module irec_apb (
         end
 
         RESPOND: begin
-          state       <= IDLE;
-          read_select <= 6'd0;
+          if (penable) begin
+            state       <= IDLE;
+            read_select <= 6'd0;
+          end
         end
 
         WAIT_CONFIG: begin
@@ -261,7 +263,7 @@ module irec_apb (
                   ({32{read_select[SEL_STATUS]}} & status_word) |
                   ({32{read_select[SEL_RESULT]}} & {22'd0, bist_result});
 
-  assign pready  = state == RESPOND;
+  assign pready  = (state == RESPOND) && penable;
   assign pslverr = pready && error;
 
 endmodule

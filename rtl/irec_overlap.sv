@@ -1,0 +1,867 @@
+// Overlap smoother
+
+module irec_overlap (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         res_valid,
+  output logic         res_ready,
+  input  logic [79:0]  res_data,
+  input  logic [2:0]   res_index,
+  input  logic [2:0]   res_block,
+  input  logic [4:0]   res_info,
+  input  logic         res_end,
+  input  logic [7:0]   mb_cols,
+  input  logic         overlap_en,
+  input  logic         hsmooth,
+  output logic         oram_req,
+  output logic         oram_write,
+  output logic [7:0]   oram_addr,
+  output logic [383:0] oram_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [383:0] oram_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [79:0]  beat_data,
+  output logic [15:0]  beat_tag,
+  output logic         idle
+);
+
+  localparam logic [1:0] HELD_EMPTY  = 2'd0;
+  localparam logic [1:0] HELD_SECOND = 2'd1;
+  localparam logic [1:0] HELD_WAIT   = 2'd2;
+  localparam logic [1:0] HELD_FULL   = 2'd3;
+
+  localparam logic [5:0] ROWS = 6'd48;
+
+  // Saturate to ten bits
+  function automatic logic [9:0] saturate(input logic signed [13:0] value);
+    if (value > 14'sd511)
+      return 10'h1ff;
+    if (value < -14'sd512)
+      return 10'h200;
+    return value[9:0];
+  endfunction
+
+  // Smooth a, b | c, d across one edge
+  function automatic logic [39:0] smooth_edge(input logic [39:0] quad, input logic odd);
+    logic signed [13:0] a;
+    logic signed [13:0] b;
+    logic signed [13:0] c;
+    logic signed [13:0] d;
+    logic signed [13:0] r1;
+    logic signed [13:0] r2;
+    a = {{4{quad[9]}}, quad[9:0]};
+    b = {{4{quad[19]}}, quad[19:10]};
+    c = {{4{quad[29]}}, quad[29:20]};
+    d = {{4{quad[39]}}, quad[39:30]};
+    r1 = odd ? 14'sd3 : 14'sd4;
+    r2 = odd ? 14'sd4 : 14'sd3;
+    smooth_edge[9:0]   = saturate(((a <<< 3) - a + d + r1) >>> 3);
+    smooth_edge[19:10] = saturate(((b <<< 3) - b - a + c + d + r2) >>> 3);
+    smooth_edge[29:20] = saturate(((c <<< 3) - c + a + b - d + r1) >>> 3);
+    smooth_edge[39:30] = saturate(((d <<< 3) - d + a + r2) >>> 3);
+  endfunction
+
+  // Place a block row in picture-line order
+  // Slot 2 * line + half holds luma, 32 + line Cb and 40 + line Cr.
+  function automatic logic [5:0] row_slot(input logic [2:0] block, input logic [2:0] index,
+                                          input logic fieldtx);
+    if (block[2])
+      return {2'b10, block[0], index};
+    if (fieldtx)
+      return {1'b0, index, block[1], block[0]};
+    return {1'b0, block[1], index, block[0]};
+  endfunction
+
+  // Count rows of the right neighbor a slot waits for
+  function automatic logic [5:0] slot_need(input logic [5:0] slot, input logic fieldtx);
+    if (slot[5])
+      return slot + 6'd1;
+    if (!slot[0])
+      return 6'd0;
+    if (fieldtx)
+      return {1'b0, slot[1], 1'b0, slot[4:2]} + 6'd1;
+    return {1'b0, slot[4], 1'b0, slot[3:1]} + 6'd1;
+  endfunction
+
+  // Map an own beat of a group to its slot
+  function automatic logic [5:0] beat_slot(input logic [5:0] beat);
+    if (beat < 6'd36)
+      return beat - 6'd8;
+    if (beat < 6'd42)
+      return beat - 6'd4;
+    return beat - 6'd2;
+  endfunction
+
+  // Build the line tag of a beat
+  function automatic logic [15:0] tag_of(input logic [5:0] beat, input logic [6:0] column,
+                                         input logic above_intra, input logic own_intra);
+    logic [5:0] slot;
+    if (beat < 6'd8) begin
+      if (beat[2])
+        return {1'b1, above_intra, beat[1] ? 2'd2 : 2'd1, 3'b011, beat[0], 1'b0, column};
+      return {1'b1, above_intra, 2'd0, 3'b111, beat[1], beat[0], column};
+    end
+    slot = beat_slot(beat);
+    if (slot[5])
+      return {1'b0, own_intra, slot[3] ? 2'd2 : 2'd1, 1'b0, slot[2:0], 1'b0, column};
+    return {1'b0, own_intra, 2'd0, slot[4:1], slot[0], column};
+  endfunction
+
+  // Pick operand k of a horizontal edge operation
+  // Operations 0 and 1 are the inner edge, 2 to 5 the edge with the row above.
+  // The result is a held-line index when bit 6 is set and a slot otherwise.
+  function automatic logic [6:0] edge_source(input logic [2:0] operation, input logic [1:0] k);
+    case (operation)
+      3'd0:    return {1'b0, 6'd12 + {3'd0, k, 1'b0}};
+      3'd1:    return {1'b0, 6'd13 + {3'd0, k, 1'b0}};
+      3'd2:    return {!k[1], 4'd0, k[0], 1'b0};
+      3'd3:    return {!k[1], 4'd0, k[0], 1'b1};
+      3'd4:    return k[1] ? {1'b0, 5'd16, k[0]} : {1'b1, 5'd2, k[0]};
+      default: return k[1] ? {1'b0, 5'd20, k[0]} : {1'b1, 5'd3, k[0]};
+    endcase
+  endfunction
+
+  // Row stage
+  logic         row_valid;
+  logic [79:0]  row_data;
+  logic [2:0]   row_index;
+  logic [2:0]   row_block;
+  logic [4:0]   row_info;
+  logic         row_end;
+
+  // Edge stage
+  logic         edge_valid;
+  logic         edge_first;
+  logic         edge_smooth;
+  logic         edge_odd;
+  logic         edge_buffer;
+  logic [5:0]   edge_slot;
+  logic         edge_neighbor_buffer;
+  logic [5:0]   edge_neighbor_slot;
+  logic [79:0]  edge_data;
+  logic [19:0]  edge_neighbor;
+
+  // Store stage
+  logic         store_valid;
+  logic         store_row;
+  logic         store_first;
+  logic         store_buffer;
+  logic [5:0]   store_slot;
+  logic [79:0]  store_data;
+  logic         patch_valid;
+  logic         patch_buffer;
+  logic [5:0]   patch_slot;
+  logic [19:0]  patch_data;
+
+  // Picture state
+  logic         picture_open;
+  logic         ending;
+  logic         in_buffer;
+  logic [6:0]   position_column;
+  logic         position_top;
+  logic [7:0]   flush_count;
+  logic [6:0]   flush_column;
+
+  // Macroblock of each buffer
+  logic [6:0]   meta_column [2];
+  logic [1:0]   meta_top;
+  logic [1:0]   meta_intra;
+  logic [1:0]   meta_overlap;
+  logic [1:0]   meta_fieldtx;
+  logic [1:0]   meta_closed;
+  logic [1:0]   meta_smooth;
+
+  // Fill state
+  logic [1:0]   started;
+  logic [5:0]   count [2];
+  logic [47:0]  occupied [2];
+
+  // Group in progress
+  logic         group_active;
+  logic         group_flush;
+  logic         group_buffer;
+  logic         group_intra;
+  logic         group_closed;
+  logic [6:0]   group_column;
+  logic [5:0]   group_beat;
+  logic [1:0]   group_seq;
+
+  // Horizontal edge engine
+  logic [5:0]   engine_ops;
+  logic [2:0]   engine_step;
+  logic [79:0]  operand [4];
+
+  // Held lines of the row above
+  logic [1:0]   held_state;
+  logic [6:0]   fetch_column;
+  logic [4:0]   fetch_pipe;
+  logic [4:0]   fetch_pipe_word;
+  logic [79:0]  held [8];
+  logic         above_intra;
+  logic         above_overlap;
+  logic         above_fieldtx;
+
+  // SRAM write jobs
+  logic [1:0]   job_pending;
+  logic [1:0]   job_closed;
+  logic [6:0]   job_column [2];
+  logic [2:0]   job_flags [2];
+  logic [1:0]   job_seq [2];
+  logic         write_pointer;
+  logic         write_word;
+
+  // Buffer ports
+  logic [1:0][79:0]         buffer_read;
+  logic [1:0][19:0]         buffer_neighbor;
+  logic [1:0][319:0]        buffer_word;
+
+  // Row stage decode
+  logic         row_first;
+  logic         row_start;
+  logic         row_drop;
+  logic         row_go;
+  logic         row_pass;
+  logic         row_buffer;
+  logic         row_top;
+  logic         row_closed;
+  logic         row_smooth;
+  logic         row_odd;
+  logic         row_neighbor_buffer;
+  logic         row_neighbor_smooth;
+  logic [6:0]   row_column;
+  logic [5:0]   row_target;
+  logic [5:0]   row_neighbor_slot;
+  logic [7:0]   column_next;
+  logic         advance;
+
+  always_comb begin
+    row_first = !row_end && row_block == 3'd0 && row_index == 3'd0;
+    row_start = row_first && row_info[3];
+    column_next = {1'b0, position_column} + 8'd1;
+    row_column = position_column;
+    row_top = position_top;
+    if (row_start) begin
+      row_column = 7'd0;
+      row_top = 1'b1;
+    end else if (row_first && column_next == mb_cols) begin
+      row_column = 7'd0;
+      row_top = 1'b0;
+    end else if (row_first) begin
+      row_column = column_next[6:0];
+    end
+    row_closed = {1'b0, row_column} + 8'd1 == mb_cols || row_info[4];
+    row_buffer = row_first ? !in_buffer : in_buffer;
+    row_target = row_slot(row_block, row_index, row_info[1]);
+    row_smooth = row_info[0] && row_info[2] && overlap_en;
+    row_odd = row_block[2] ? row_index[0] : row_target[1];
+
+    // Pick the sample pair left of the edge
+    if (!row_block[2] && row_block[0]) begin
+      row_neighbor_buffer = row_buffer;
+      row_neighbor_slot = {row_target[5:1], 1'b0};
+      row_neighbor_smooth = row_smooth;
+    end else begin
+      row_neighbor_buffer = !row_buffer;
+      row_neighbor_slot = row_block[2] ? row_target : {row_target[5:1], 1'b1};
+      row_neighbor_smooth = row_smooth && row_column != 7'd0 && meta_smooth[!row_buffer];
+    end
+
+    // Drop rows outside a picture, hold them during the flush
+    row_drop = row_end ? !picture_open : !(picture_open || row_start);
+    row_go = row_drop || (!ending && (row_end || !occupied[row_buffer][row_target]));
+    row_pass = row_valid && row_go && advance;
+  end
+
+  // Vertical edge of the row
+  logic [39:0] edge_result;
+
+  assign edge_result = smooth_edge({edge_data[19:0], edge_neighbor}, edge_odd);
+
+  // Horizontal edge engine decode
+  logic         engine_busy;
+  logic [2:0]   engine_op;
+  logic [6:0]   engine_source;
+  logic         engine_read;
+  logic         engine_store;
+  logic         engine_held_write;
+  logic [319:0] engine_result;
+  logic [79:0]  engine_value;
+
+  always_comb begin
+    engine_op = 3'd0;
+    for (int i = 5; i >= 0; i--) begin
+      if (engine_ops[i])
+        engine_op = 3'(i);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      logic [39:0] lane;
+      lane = smooth_edge({operand[3][10*j +: 10], operand[2][10*j +: 10],
+                          operand[1][10*j +: 10], operand[0][10*j +: 10]}, j[0]);
+      for (int k = 0; k < 4; k++)
+        engine_result[80*k + 10*j +: 10] = lane[10*k +: 10];
+    end
+    case (engine_step[1:0])
+      2'd0:    engine_value = engine_result[79:0];
+      2'd1:    engine_value = engine_result[159:80];
+      2'd2:    engine_value = engine_result[239:160];
+      default: engine_value = engine_result[319:240];
+    endcase
+  end
+
+  // Readiness against the right neighbor
+  logic [1:0]   group_lead;
+  logic [5:0]   right_progress;
+  logic         right_fieldtx;
+
+  assign group_lead = started - group_seq;
+  assign right_fieldtx = meta_fieldtx[!group_buffer];
+
+  always_comb begin
+    right_progress = 6'd0;
+    if (group_lead == 2'd3)
+      right_progress = ROWS;
+    else if (group_lead == 2'd2)
+      right_progress = count[!group_buffer];
+  end
+
+  assign engine_busy = engine_ops != 6'd0;
+  assign engine_source = edge_source(engine_op, engine_step[1:0]);
+  assign engine_read = engine_busy && !engine_step[2] &&
+                       (engine_source[6] || group_closed ||
+                        right_progress >= slot_need(engine_source[5:0], right_fieldtx));
+  assign engine_store = engine_busy && engine_step[2] && !engine_source[6];
+  assign engine_held_write = engine_busy && engine_step[2] && engine_source[6];
+  assign advance = !engine_store;
+  assign res_ready = advance && (!row_valid || row_go);
+
+  // Stream of group beats
+  logic         stream_held;
+  logic [5:0]   stream_slot;
+  logic         stream_read;
+  logic         stream_last;
+  logic         read_held;
+  logic [5:0]   read_index;
+  logic [79:0]  read_data;
+
+  assign stream_held = group_beat < 6'd8;
+  assign stream_slot = beat_slot(group_beat);
+  assign stream_last = group_beat == (group_flush ? 6'd7 : 6'd47);
+
+  // Wait one cycle after the engine's last store before reading the lines back
+  assign stream_read = group_active && !engine_busy && !(store_valid && !store_row) &&
+                       (!beat_valid || beat_ready) &&
+                       (stream_held || group_closed ||
+                        right_progress >= slot_need(stream_slot, right_fieldtx));
+
+  assign read_held = engine_busy ? engine_source[6] : stream_held;
+  assign read_index = engine_busy ? engine_source[5:0] : (stream_held ? group_beat : stream_slot);
+  assign read_data = read_held ? held[read_index[2:0]] : buffer_read[group_buffer];
+
+  // Next group to start
+  logic         next_mb;
+  logic         next_flush;
+  logic         next_buffer;
+  logic [6:0]   next_column;
+  logic         next_top;
+  logic         next_hazard;
+  logic         fetch_first;
+  logic         fetch_second;
+  logic         group_done;
+  logic         group_free;
+  logic [1:0]   start_seq;
+  logic [1:0]   start_lead;
+  logic         start_buffer;
+  logic         mb_start;
+  logic         flush_start;
+  logic         top_edge;
+  logic         inner_edge;
+
+  always_comb begin
+    next_mb = 1'b0;
+    next_flush = 1'b0;
+    next_buffer = group_seq[0];
+    next_column = flush_column;
+    if (!group_active) begin
+      next_mb = group_lead != 2'd0;
+      next_flush = group_lead == 2'd0 && ending;
+    end else if (!group_flush) begin
+      next_mb = group_lead[1];
+      next_buffer = !group_seq[0];
+      next_flush = group_lead == 2'd1 && ending;
+    end else begin
+      next_flush = {1'b0, flush_column} + 8'd1 < flush_count;
+      next_column = flush_column + 7'd1;
+    end
+    if (next_mb)
+      next_column = meta_column[next_buffer];
+    next_top = next_mb && meta_top[next_buffer];
+
+    // Read a position only after the row above has written it
+    next_hazard = (job_pending[0] && job_column[0] == next_column) ||
+                  (job_pending[1] && job_column[1] == next_column);
+    fetch_first = held_state == HELD_EMPTY && (next_mb || next_flush) && !next_top && !next_hazard;
+    fetch_second = held_state == HELD_SECOND;
+  end
+
+  always_comb begin
+    // Start the next macroblock group in the cycle of the last beat
+    group_done = stream_read && stream_last;
+    group_free = !group_active || (group_done && !group_flush);
+    start_seq = group_seq + {1'b0, group_done};
+    start_lead = started - start_seq;
+    start_buffer = start_seq[0];
+    mb_start = group_free && start_lead != 2'd0 && held_state == HELD_FULL &&
+               (start_lead[1] || (meta_closed[start_buffer] && count[start_buffer] == ROWS));
+    flush_start = group_free && start_lead == 2'd0 && ending && held_state == HELD_FULL;
+    top_edge = hsmooth && !meta_top[start_buffer] && above_intra && above_overlap &&
+               overlap_en && !above_fieldtx && meta_smooth[start_buffer] &&
+               !meta_fieldtx[start_buffer];
+    inner_edge = hsmooth && meta_smooth[start_buffer] && !meta_fieldtx[start_buffer];
+  end
+
+  // SRAM port
+  logic [1:0]   write_lead;
+  logic         write_final;
+  logic         write_issue;
+  logic [319:0] write_lines;
+
+  assign write_lead = started - job_seq[write_pointer];
+  assign write_final = job_closed[write_pointer] || write_lead == 2'd3 ||
+                       (write_lead == 2'd2 && count[!write_pointer] == ROWS);
+  assign write_issue = !fetch_first && !fetch_second && job_pending[write_pointer] && write_final;
+  assign write_lines = buffer_word[write_pointer];
+
+  assign oram_req = fetch_first || fetch_second || write_issue;
+  assign oram_write = write_issue;
+  assign oram_wdata = {32'd0, write_lines[319:160], 29'd0,
+                       write_word ? 3'd0 : job_flags[write_pointer], write_lines[159:0]};
+
+  always_comb begin
+    if (fetch_first)
+      oram_addr = {next_column, 1'b0};
+    else if (fetch_second)
+      oram_addr = {fetch_column, 1'b1};
+    else
+      oram_addr = {job_column[write_pointer], write_word};
+  end
+
+  // Line buffers, one clock gate per slot and part
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [79:0] lines [48];
+    logic        patch_here;
+    logic        store_here;
+    logic [19:0] edge_half0;
+    logic [19:0] edge_other;
+
+    // Steer the edge columns of both writes
+    // A row of block 1 or 3 stores a right half and patches a left half of the same buffer
+    // in one cycle, while every other row patches only the other buffer, so two buses suffice.
+    assign patch_here = patch_valid && patch_buffer == 1'(b);
+    assign store_here = store_valid && store_buffer == 1'(b);
+    assign edge_half0 = patch_here ? patch_data : store_data[79:60];
+    assign edge_other = patch_here && !store_here ? patch_data : store_data[79:60];
+
+    for (genvar s = 0; s < 48; s++) begin : g_slot
+      logic        store_hit;
+      logic        patch_hit;
+      logic        body_clk;
+      logic        edge_clk;
+      logic [59:0] body;
+      logic [19:0] edge_columns;
+
+      assign store_hit = store_here && store_slot == 6'(s);
+      assign patch_hit = patch_here && patch_slot == 6'(s);
+
+      irec_clock_gate u_body_gate (
+        .clk      (clk),
+        .enable   (store_hit),
+        .test_mode(test_mode),
+        .gclk     (body_clk)
+      );
+
+      irec_clock_gate u_edge_gate (
+        .clk      (clk),
+        .enable   (store_hit || patch_hit),
+        .test_mode(test_mode),
+        .gclk     (edge_clk)
+      );
+
+      always_ff @(posedge body_clk)
+        body <= store_data[59:0];
+
+      always_ff @(posedge edge_clk)
+        edge_columns <= (s < 32 && s % 2 == 0) ? edge_half0 : edge_other;
+
+      assign lines[s] = {edge_columns, body};
+    end
+
+    assign buffer_read[b] = lines[read_index];
+    assign buffer_neighbor[b] = lines[row_neighbor_slot][79:60];
+    assign buffer_word[b] = write_word ? {lines[47], lines[39], lines[31], lines[30]} :
+                                         {lines[46], lines[38], lines[29], lines[28]};
+  end
+
+  // Row pipeline control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+      edge_valid <= 1'b0;
+      store_valid <= 1'b0;
+      store_row <= 1'b0;
+      patch_valid <= 1'b0;
+    end else if (advance) begin
+      if (res_ready)
+        row_valid <= res_valid;
+      edge_valid <= row_valid && row_go && !row_drop && !row_end;
+      store_valid <= edge_valid;
+      store_row <= edge_valid;
+      patch_valid <= edge_valid && edge_smooth;
+    end else begin
+      store_valid <= 1'b1;
+      store_row <= 1'b0;
+      patch_valid <= 1'b0;
+    end
+  end
+
+  // Row pipeline data
+  logic row_clk;
+  logic edge_clk;
+  logic store_clk;
+
+  irec_clock_gate u_row_gate (
+    .clk      (clk),
+    .enable   (res_valid && res_ready),
+    .test_mode(test_mode),
+    .gclk     (row_clk)
+  );
+
+  irec_clock_gate u_edge_gate (
+    .clk      (clk),
+    .enable   (row_pass),
+    .test_mode(test_mode),
+    .gclk     (edge_clk)
+  );
+
+  irec_clock_gate u_store_gate (
+    .clk      (clk),
+    .enable   ((advance && edge_valid) || engine_store),
+    .test_mode(test_mode),
+    .gclk     (store_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_data <= res_data;
+    row_index <= res_index;
+    row_block <= res_block;
+    row_info <= res_info;
+    row_end <= res_end;
+  end
+
+  always_ff @(posedge edge_clk) begin
+    edge_first <= row_first;
+    edge_smooth <= row_neighbor_smooth;
+    edge_odd <= row_odd;
+    edge_buffer <= row_buffer;
+    edge_slot <= row_target;
+    edge_neighbor_buffer <= row_neighbor_buffer;
+    edge_neighbor_slot <= row_neighbor_slot;
+    edge_data <= row_data;
+    edge_neighbor <= buffer_neighbor[row_neighbor_buffer];
+  end
+
+  // Let the engine take the store port while the rows wait
+  always_ff @(posedge store_clk) begin
+    if (engine_store) begin
+      store_buffer <= group_buffer;
+      store_slot <= engine_source[5:0];
+      store_data <= engine_value;
+    end else begin
+      store_first <= edge_first;
+      store_buffer <= edge_buffer;
+      store_slot <= edge_slot;
+      store_data <= edge_smooth ? {edge_data[79:20], edge_result[39:20]} : edge_data;
+      patch_buffer <= edge_neighbor_buffer;
+      patch_slot <= edge_neighbor_slot;
+      patch_data <= edge_result[19:0];
+    end
+  end
+
+  // Fill state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 2'd0;
+      count[0] <= 6'd0;
+      count[1] <= 6'd0;
+      occupied[0] <= '0;
+      occupied[1] <= '0;
+    end else begin
+      if (store_valid && store_row) begin
+        count[store_buffer] <= store_first ? 6'd1 : count[store_buffer] + 6'd1;
+        if (store_first)
+          started <= started + 2'd1;
+        occupied[store_buffer][store_slot] <= 1'b1;
+      end
+
+      // Free a slot once it is sent
+      if (stream_read && !stream_held && !group_flush)
+        occupied[group_buffer][stream_slot] <= 1'b0;
+
+      // Free the held lines once they are in the SRAM
+      if (write_issue) begin
+        occupied[write_pointer][{4'd7, write_word, 1'b0}] <= 1'b0;
+        occupied[write_pointer][{4'd7, write_word, 1'b1}] <= 1'b0;
+        occupied[write_pointer][{5'b10011, write_word}] <= 1'b0;
+        occupied[write_pointer][{5'b10111, write_word}] <= 1'b0;
+      end
+    end
+  end
+
+  // Picture, metadata and group control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_open <= 1'b0;
+      ending <= 1'b0;
+      in_buffer <= 1'b1;
+      position_column <= 7'd0;
+      position_top <= 1'b1;
+      flush_count <= 8'd0;
+      flush_column <= 7'd0;
+      meta_column[0] <= 7'd0;
+      meta_column[1] <= 7'd0;
+      meta_top <= 2'b00;
+      meta_intra <= 2'b00;
+      meta_overlap <= 2'b00;
+      meta_fieldtx <= 2'b00;
+      meta_closed <= 2'b00;
+      meta_smooth <= 2'b00;
+      group_active <= 1'b0;
+      group_flush <= 1'b0;
+      group_buffer <= 1'b0;
+      group_intra <= 1'b0;
+      group_closed <= 1'b0;
+      group_column <= 7'd0;
+      group_beat <= 6'd0;
+      group_seq <= 2'd0;
+      engine_ops <= 6'd0;
+      engine_step <= 3'd0;
+    end else begin
+      // Take a macroblock start or an end token
+      if (row_pass && !row_drop) begin
+        if (row_end) begin
+          ending <= 1'b1;
+          flush_count <= position_top ? {1'b0, position_column} + 8'd1 : mb_cols;
+          meta_closed[in_buffer] <= 1'b1;
+        end else if (row_first) begin
+          picture_open <= 1'b1;
+          in_buffer <= row_buffer;
+          position_column <= row_column;
+          position_top <= row_top;
+          meta_column[row_buffer] <= row_column;
+          meta_top[row_buffer] <= row_top;
+          meta_intra[row_buffer] <= row_info[0];
+          meta_fieldtx[row_buffer] <= row_info[1];
+          meta_overlap[row_buffer] <= row_info[2];
+          meta_closed[row_buffer] <= row_closed;
+          meta_smooth[row_buffer] <= row_smooth;
+        end
+      end
+
+      // Step the horizontal edge engine
+      if (engine_busy && (engine_step[2] || engine_read)) begin
+        engine_step <= engine_step + 3'd1;
+        if (engine_step == 3'd7)
+          engine_ops[engine_op] <= 1'b0;
+      end
+
+      // Send a beat and close the group after its last one
+      if (stream_read) begin
+        group_beat <= group_beat + 6'd1;
+        if (stream_last) begin
+          group_active <= 1'b0;
+          if (!group_flush) begin
+            group_seq <= group_seq + 2'd1;
+          end else if ({1'b0, flush_column} + 8'd1 == flush_count) begin
+            flush_column <= 7'd0;
+            ending <= 1'b0;
+            picture_open <= 1'b0;
+          end else begin
+            flush_column <= flush_column + 7'd1;
+          end
+        end
+      end
+
+      // Start a group
+      if (mb_start) begin
+        group_active <= 1'b1;
+        group_flush <= 1'b0;
+        group_buffer <= start_buffer;
+        group_intra <= meta_intra[start_buffer];
+        group_closed <= meta_closed[start_buffer];
+        group_column <= meta_column[start_buffer];
+        group_beat <= meta_top[start_buffer] ? 6'd8 : 6'd0;
+        engine_ops <= {{4{top_edge}}, {2{inner_edge}}};
+        engine_step <= 3'd0;
+      end else if (flush_start) begin
+        group_active <= 1'b1;
+        group_flush <= 1'b1;
+        group_closed <= 1'b1;
+        group_column <= flush_column;
+        group_beat <= 6'd0;
+        engine_ops <= 6'd0;
+      end
+    end
+  end
+
+  // Operands of the engine
+  for (genvar k = 0; k < 4; k++) begin : g_operand
+    logic        operand_clk;
+    logic [79:0] value;
+
+    irec_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (engine_read && engine_step[1:0] == 2'(k)),
+      .test_mode(test_mode),
+      .gclk     (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk)
+      value <= read_data;
+
+    assign operand[k] = value;
+  end
+
+  // Beat register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else if (stream_read)
+      beat_valid <= 1'b1;
+    else if (beat_ready)
+      beat_valid <= 1'b0;
+  end
+
+  logic beat_clk;
+
+  irec_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (stream_read),
+    .test_mode(test_mode),
+    .gclk     (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= read_data;
+    beat_tag <= tag_of(group_beat, group_column, above_intra, group_intra);
+  end
+
+  // Fetch of the held lines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_state <= HELD_EMPTY;
+      fetch_column <= 7'd0;
+      fetch_pipe <= 5'd0;
+      fetch_pipe_word <= 5'd0;
+    end else begin
+      fetch_pipe <= {fetch_pipe[3:0], fetch_first || fetch_second};
+      fetch_pipe_word <= {fetch_pipe_word[3:0], fetch_second};
+      case (held_state)
+        HELD_EMPTY: begin
+          if (fetch_first) begin
+            held_state <= HELD_SECOND;
+            fetch_column <= next_column;
+          end else if (next_mb && next_top) begin
+            held_state <= HELD_FULL;
+          end
+        end
+        HELD_SECOND:
+          held_state <= HELD_WAIT;
+        HELD_WAIT: begin
+          if (fetch_pipe[4] && fetch_pipe_word[4])
+            held_state <= HELD_FULL;
+        end
+        default: begin
+          if ((mb_start && meta_top[start_buffer]) || (stream_read && group_beat == 6'd7))
+            held_state <= HELD_EMPTY;
+        end
+      endcase
+    end
+  end
+
+  // Held lines
+  for (genvar e = 0; e < 8; e++) begin : g_held
+    logic        capture;
+    logic        held_clk;
+    logic [79:0] entry;
+
+    // Word 0 holds line 14 and chroma line 6, word 1 line 15 and chroma line 7
+    assign capture = fetch_pipe[4] && fetch_pipe_word[4] == (e < 4 ? 1'((e / 2) % 2) : 1'(e % 2));
+
+    irec_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (capture || (engine_held_write && engine_source[2:0] == 3'(e))),
+      .test_mode(test_mode),
+      .gclk     (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      if (!capture)
+        entry <= engine_value;
+      else if (e < 4)
+        entry <= oram_rdata[80 * (e % 2) +: 80];
+      else
+        entry <= oram_rdata[192 + 80 * ((e / 2) % 2) +: 80];
+    end
+
+    assign held[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pipe[4] && !fetch_pipe_word[4]) begin
+      above_intra <= oram_rdata[160];
+      above_overlap <= oram_rdata[161];
+      above_fieldtx <= oram_rdata[162];
+    end
+  end
+
+  // SRAM write jobs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_pending <= 2'b00;
+      job_closed <= 2'b00;
+      job_column[0] <= 7'd0;
+      job_column[1] <= 7'd0;
+      job_flags[0] <= 3'd0;
+      job_flags[1] <= 3'd0;
+      job_seq[0] <= 2'd0;
+      job_seq[1] <= 2'd0;
+      write_pointer <= 1'b0;
+      write_word <= 1'b0;
+    end else begin
+      if (mb_start) begin
+        job_pending[start_buffer] <= 1'b1;
+        job_closed[start_buffer] <= meta_closed[start_buffer];
+        job_column[start_buffer] <= meta_column[start_buffer];
+        job_flags[start_buffer] <= {meta_fieldtx[start_buffer], meta_overlap[start_buffer],
+                                    meta_intra[start_buffer]};
+        job_seq[start_buffer] <= start_seq;
+      end
+      if (write_issue) begin
+        write_word <= !write_word;
+        if (write_word) begin
+          job_pending[write_pointer] <= 1'b0;
+          write_pointer <= !write_pointer;
+        end
+      end
+    end
+  end
+
+  assign idle = !picture_open && !row_valid && !edge_valid && !store_valid && !beat_valid &&
+                !group_active && job_pending == 2'b00 && fetch_pipe == 5'd0;
+
+endmodule
