@@ -18,29 +18,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "irec_tb",
-    "files": ["tb/irec_tb.sv"],
+    "files": [
+      "tb/irec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=power_virus"]
+    "plusargs": [
+      "+test=power_virus",
+      "+test=inter_sizes",
+      "+test=overlap_mix",
+      "+test=pred_quant",
+      "+test=dc_rate",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=config",
+      "+test=bist",
+      "+test=narrow"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/irec_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/irec_func.sdc", "constraints/irec_shift.sdc", "constraints/irec_capture.sdc"]
+    "sdc": [
+      "constraints/irec_func.sdc",
+      "constraints/irec_shift.sdc",
+      "constraints/irec_capture.sdc"
+    ]
   },
-  "goal": {"figure": "bench_mb_cycles", "claimed": 192},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_mb_cycles",
+    "claimed": 192
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,7 +1,7 @@
 // IREC top level
 
 module irec #(
-  parameter int TRANSFORM_POINTS = 8
+  parameter int TRANSFORM_POINTS = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -189,7 +189,6 @@ module irec #(
   irec_coef_in u_coef_in (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
     .coef_valid     (coef_valid),
     .coef_ready     (coef_ready),
     .coef_data      (coef_data),

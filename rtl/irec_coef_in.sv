@@ -3,10 +3,6 @@
 module irec_coef_in (
   input  logic        clk,
   input  logic        rst_n,
-  // Kept for the unit's port contract; this unit has no clock gate
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        coef_valid,
   output logic        coef_ready,
   input  logic [35:0] coef_data,
