@@ -46,7 +46,6 @@ module irec_sram #(
   logic        pin_bist_check;
 
   logic [63:0] macro_dout;
-  logic        read_returned;
   logic        check_returned;
   logic        expect_returned;
   logic [63:0] dout_q;
@@ -178,11 +177,9 @@ module irec_sram #(
   // Track the read inside the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_returned  <= 1'b0;
       check_returned <= 1'b0;
       check_captured <= 1'b0;
     end else begin
-      read_returned  <= pin_bist_en ? pin_bist_ren : pin_ren;
       check_returned <= pin_bist_check;
       check_captured <= check_returned;
     end
@@ -194,12 +191,11 @@ module irec_sram #(
   end
 
   // Capture read data beside the pins
-  // The macro's clock-to-output leaves about 2 ns of the period, so only the
-  // hold mux may sit between A_DOUT and this register.
+  // The macro's clock-to-output leaves about 2 ns of the period, so nothing
+  // sits between A_DOUT and this register. A_DOUT keeps the last read word
+  // through writes and idle cycles, so capturing every cycle holds it too.
   always_ff @(posedge clk) begin
-    if (read_returned) begin
-      dout_q <= macro_dout;
-    end
+    dout_q <= macro_dout;
   end
 
   // Compare with the background
