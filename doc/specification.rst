@@ -395,9 +395,12 @@ Address 2c + w holds word w of column c.
        bits)
 
 The six smoother macros share one address and act as one 384-bit memory.
-``u_ovl_ram_5`` sits in the west column, away from the others, and is reached
-over one more register stage each way. The SRAM wrapper adds the same stage to
-the other five, so all six keep one latency.
+Every macro lies 400 to 900 um from the logic band that reads it, and
+``u_ovl_ram_5`` sits in the west column, away from the other five. So every
+wrapper has one more register stage each way (``STAGES`` = 1), placed between
+the macro's port registers and the band, and all ten keep one latency. The
+first placement showed why: with the read data selected straight from the
+port registers, the predictor's above-row load missed by 1.8 ns.
 
 The macro's clock-to-output at the slow corner is 5.2 to 5.4 ns of the
 7.518 ns period, so read data is captured by a register beside each output

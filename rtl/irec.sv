@@ -348,7 +348,7 @@ module irec #(
   );
 
   // Above-row prediction memories
-  irec_sram #(.STAGES(0)) u_pred_ram_0 (
+  irec_sram #(.STAGES(1)) u_pred_ram_0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .req        (pram_req[0]),
@@ -366,7 +366,7 @@ module irec #(
     .bist_fail  (bist_fail[0])
   );
 
-  irec_sram #(.STAGES(0)) u_pred_ram_1 (
+  irec_sram #(.STAGES(1)) u_pred_ram_1 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .req        (pram_req[1]),
@@ -384,7 +384,7 @@ module irec #(
     .bist_fail  (bist_fail[1])
   );
 
-  irec_sram #(.STAGES(0)) u_pred_ram_2 (
+  irec_sram #(.STAGES(1)) u_pred_ram_2 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .req        (pram_req[2]),
@@ -402,7 +402,7 @@ module irec #(
     .bist_fail  (bist_fail[2])
   );
 
-  irec_sram #(.STAGES(0)) u_pred_ram_3 (
+  irec_sram #(.STAGES(1)) u_pred_ram_3 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .req        (pram_req[3]),

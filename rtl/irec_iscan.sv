@@ -101,15 +101,24 @@ module irec_iscan (
   logic [1:0][2:0]       block_q;
   logic [1:0][11:0]      dc_q;
   logic [1:0][63:0]      present_q;
+  logic                  store_valid_q;
+  logic                  store_buffer_q;
+  logic                  store_first_q;
+  logic [1:0]            store_slots_q;
+  logic [5:0]            store_place0_q;
+  logic [5:0]            store_place1_q;
+  logic [11:0]           store_level0_q;
+  logic [11:0]           store_level1_q;
+  logic [1:0][1:0][7:0]  select_q;
+  logic                  release_q;
+  logic                  release_buffer_q;
   logic [95:0]           row_q;
 
-  logic       fire;
-  logic       first;
-  logic       direct;
-  logic       field;
-  logic [1:0] shape;
-  logic [5:0] place0;
-  logic [5:0] place1;
+  logic        fire;
+  logic        first;
+  logic        direct;
+  logic        field;
+  logic [1:0]  shape;
   logic [63:0] hit0;
   logic [63:0] hit1;
   logic [7:0][11:0] across [2];
@@ -126,16 +135,6 @@ module irec_iscan (
   assign fire = wr_valid & wr_ready;
   assign first = (state_q[write_buffer_q] == FREE);
 
-  // Decode both slots
-  always_comb begin
-    place0 = raster_place(wr_data[5:0], direct, shape, field);
-    place1 = raster_place(wr_data[23:18], direct, shape, field);
-    hit0 = '0;
-    hit1 = '0;
-    hit0[place0] = (wr_slots != 2'd0);
-    hit1[place1] = (wr_slots == 2'd2);
-  end
-
   // Buffer state and DC differential
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,14 +142,14 @@ module irec_iscan (
       write_buffer_q <= 1'b0;
       block_q <= '0;
       dc_q <= '0;
-      present_q <= '0;
+      store_valid_q <= 1'b0;
     end else begin
-      if (rd_enable && rd_release) begin
-        state_q[rd_buffer] <= FREE;
+      store_valid_q <= fire;
+      if (rd_enable && release_q) begin
+        state_q[release_buffer_q] <= FREE;
       end
       if (fire) begin
         state_q[write_buffer_q] <= wr_block_end ? FULL : FILLING;
-        present_q[write_buffer_q] <= (first ? 64'd0 : present_q[write_buffer_q]) | hit0 | hit1;
         if (first) begin
           block_q[write_buffer_q] <= wr_block;
           dc_q[write_buffer_q] <= (wr_slots != 2'd0 && wr_data[5:0] == 6'd0) ? wr_data[17:6] : 12'd0;
@@ -159,6 +158,38 @@ module irec_iscan (
           write_buffer_q <= ~write_buffer_q;
         end
       end
+    end
+  end
+
+  // Look up both raster places
+  // The levels land one cycle after the beat. A full buffer is read no earlier than two cycles
+  // after its last beat, because its row select is registered, so the late write is never missed.
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      store_buffer_q <= write_buffer_q;
+      store_first_q <= first;
+      store_slots_q <= wr_slots;
+      store_place0_q <= raster_place(wr_data[5:0], direct, shape, field);
+      store_place1_q <= raster_place(wr_data[23:18], direct, shape, field);
+      store_level0_q <= wr_data[17:6];
+      store_level1_q <= wr_data[35:24];
+    end
+  end
+
+  // Decode both places
+  always_comb begin
+    hit0 = '0;
+    hit1 = '0;
+    hit0[store_place0_q] = (store_slots_q != 2'd0);
+    hit1[store_place1_q] = (store_slots_q == 2'd2);
+  end
+
+  // Mark the stored places
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_q <= '0;
+    end else if (store_valid_q) begin
+      present_q[store_buffer_q] <= (store_first_q ? 64'd0 : present_q[store_buffer_q]) | hit0 | hit1;
     end
   end
 
@@ -172,7 +203,7 @@ module irec_iscan (
 
       irec_clock_gate u_gate (
         .clk      (clk),
-        .enable   (fire && write_buffer_q == 1'(b) && (hit0[i] || hit1[i])),
+        .enable   (store_valid_q && store_buffer_q == 1'(b) && (hit0[i] || hit1[i])),
         .test_mode(test_mode),
         .gclk     (entry_clk[i])
       );
@@ -180,7 +211,7 @@ module irec_iscan (
       logic [11:0] level_q;
 
       always_ff @(posedge entry_clk[i]) begin
-        level_q <= hit1[i] ? wr_data[35:24] : wr_data[17:6];
+        level_q <= hit1[i] ? store_level1_q : store_level0_q;
       end
 
       assign level[i] = level_q;
@@ -190,23 +221,60 @@ module irec_iscan (
     // Pick a raster row and a stored column
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        across[b][j] = present_q[b][{rd_row, 3'(j)}] ? level[{rd_row, 3'(j)}] : 12'd0;
-        down[b][j] = present_q[b][{3'(j), rd_row}] ? level[{3'(j), rd_row}] : 12'd0;
+        across[b][j] = '0;
+        down[b][j] = '0;
+        for (int r = 0; r < 8; r++) begin
+          if (select_q[b][0][r] && present_q[b][{3'(r), 3'(j)}]) begin
+            across[b][j] = across[b][j] | level[{3'(r), 3'(j)}];
+          end
+          if (select_q[b][1][r] && present_q[b][{3'(j), 3'(r)}]) begin
+            down[b][j] = down[b][j] | level[{3'(j), 3'(r)}];
+          end
+        end
       end
     end
 
   end
 
-  // Register the row, transposed for the vertical order
+  // Decode the row select a cycle ahead
+  // Each select line reaches 96 level bits, so it comes straight from a register. The buffer is
+  // freed only once its last row has left the mux, one enabled cycle after the release request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= '0;
+      release_q <= 1'b0;
+      release_buffer_q <= 1'b0;
+    end else if (rd_enable) begin
+      release_q <= rd_release;
+      release_buffer_q <= rd_buffer;
+      for (int b = 0; b < 2; b++) begin
+        for (int r = 0; r < 8; r++) begin
+          select_q[b][0][r] <= rd_buffer == 1'(b) && !rd_transpose && rd_row == 3'(r);
+          select_q[b][1][r] <= rd_buffer == 1'(b) && rd_transpose && rd_row == 3'(r);
+        end
+      end
+    end
+  end
+
+  // Register the row
   always_ff @(posedge clk) begin
     if (rd_enable) begin
-      row_q <= rd_transpose ? down[rd_buffer] : across[rd_buffer];
+      for (int j = 0; j < 8; j++) begin
+        row_q[12 * j +: 12] <= across[0][j] | across[1][j] | down[0][j] | down[1][j];
+      end
     end
   end
 
   assign rd_coef = row_q;
-  assign buf_started = {state_q[1] != FREE, state_q[0] != FREE};
-  assign buf_written = {state_q[1] == FULL, state_q[0] == FULL};
+
+  // Hide a buffer from the reader as soon as its release is requested
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_started[b] = state_q[b] != FREE && !(release_q && release_buffer_q == 1'(b));
+      buf_written[b] = state_q[b] == FULL && !(release_q && release_buffer_q == 1'(b));
+    end
+  end
+
   assign buf_block = block_q;
   assign buf_dc = dc_q;
   assign idle = (state_q[0] == FREE) && (state_q[1] == FREE);

@@ -91,6 +91,17 @@ module irec_pred (
     endcase
   endfunction
 
+  // First source of a neighbor group
+  function automatic logic [3:0] group_base(input logic [2:0] group);
+    case (group)
+      3'd0:    return 4'd0;
+      3'd1:    return 4'd3;
+      3'd2:    return 4'd4;
+      3'd3:    return 4'd5;
+      default: return 4'd8;
+    endcase
+  endfunction
+
   // Map a top or left source to its availability flag
   function automatic logic [2:0] avail_slot(input logic [3:0] source);
     case (source)
@@ -103,6 +114,11 @@ module irec_pred (
       4'd8:    return 3'd6;
       default: return 3'd7;
     endcase
+  endfunction
+
+  // Column register of a block's left neighbor
+  function automatic logic [1:0] column_place(input logic [2:0] block);
+    return block[2] ? {1'b1, block[0]} : {1'b0, block[1]};
   endfunction
 
   // Above, corner, left and own neighbor data
@@ -134,6 +150,9 @@ module irec_pred (
   logic [2:0]  issue_group_q;
   logic [1:0]  issue_source_q;
   logic [1:0]  issue_step_q;
+  logic [3:0]  above_select_q;
+  logic [3:0]  left_select_q;
+  logic [3:0]  step_select_q;
   logic [2:0]  groups_done_q;
   logic [5:0]  current_dc_step_q;
   logic [5:0]  current_ac_step_q;
@@ -207,6 +226,21 @@ module irec_pred (
   logic [2:0]  done_blocks_q;
   logic        token_pending_q;
 
+  logic        s_valid_q;
+  logic        s_end_q;
+  logic [2:0]  s_row_q;
+  logic [2:0]  s_block_q;
+  logic        s_from_left_q;
+  logic        s_avail_q;
+  logic [11:0] s_dc_q;
+  logic        s_intra_q;
+  logic        s_acpred_q;
+  logic [4:0]  s_m_q;
+  logic        s_h_q;
+  logic        s_nonuniform_q;
+  logic [4:0]  s_info_q;
+  logic [1:0]  s_ttype_q;
+
   logic        x_valid_q;
   logic        x_end_q;
   logic [2:0]  x_row_q;
@@ -221,6 +255,9 @@ module irec_pred (
   logic        x_nonuniform_q;
   logic [4:0]  x_info_q;
   logic [1:0]  x_ttype_q;
+  logic [3:0]  x_top_select_q;
+  logic [27:0] x_left_select_q;
+  logic        x_keep_q;
 
   logic        p_valid_q;
   logic        p_end_q;
@@ -254,16 +291,23 @@ module irec_pred (
   logic [6:0]  ram_column_q;
   logic [6:0]  ram_next_q;
   logic        ram_tag_q;
-  logic [63:0] ram_word0_q;
-  logic [63:0] ram_word1_q;
+  logic [42:0] ram_word1_q;
   logic [3:0]  pram_req_q;
   logic        pram_write_q;
   logic [7:0]  pram_addr_q;
   logic [63:0] pram_wdata_q;
-  logic [3:0]  capture_valid_q;
-  logic [3:0]  capture_word_q;
-  logic [3:0]  capture_tag_q;
-  logic [3:0][1:0] capture_index_q;
+  logic [4:0]  capture_valid_q;
+  logic [4:0]  capture_word_q;
+  logic [4:0]  capture_tag_q;
+  logic [4:0][1:0] capture_index_q;
+  logic [3:0]  fetch_select_q;
+  logic        fetch_word_q;
+  logic        fetch_tag_q;
+  logic [59:0] fetch_data_q;
+  logic [59:0] fetch_word;
+  logic [3:0]  load_low_q;
+  logic [3:0]  load_high_q;
+  logic        load_tag_q;
 
   // Inverse-scan buffer
   logic [1:0]  buf_started;
@@ -307,7 +351,6 @@ module irec_pred (
 
   logic        previous_done;
   logic        group_ready;
-  logic [3:0]  group_base;
   logic [1:0]  group_sources;
   logic [3:0]  issue_source_id;
   logic [1:0]  issue_kind;
@@ -315,6 +358,7 @@ module irec_pred (
   logic [1:0]  corner_ram;
   logic [11:0] source_dc;
   logic [6:0][11:0] source_ac;
+  logic [7:0][11:0] source_elements;
   logic [4:0]  source_m;
   logic        source_h;
   logic        source_avail;
@@ -323,6 +367,11 @@ module irec_pred (
   logic        issue_last_step;
   logic        issue_last_source;
   logic        engine_acpred;
+  logic [2:0]  group_next;
+  logic [1:0]  source_next;
+  logic [1:0]  step_next;
+  logic [1:0]  kind_next;
+  logic [1:0]  index_next;
 
   assign engine_acpred = engine_header_q[9];
   assign previous_done = (read_tag_q == engine_tag_q);
@@ -333,32 +382,27 @@ module irec_pred (
   always_comb begin
     case (issue_group_q)
       3'd0: begin
-        group_base = 4'd0;
         group_sources = 2'd3;
         group_ready = above_ready_q[0] && (previous_done || done_blocks_q >= 3'd3);
       end
       3'd1: begin
-        group_base = 4'd3;
         group_sources = 2'd1;
         group_ready = above_ready_q[1] && (previous_done || done_blocks_q >= 3'd4);
       end
       3'd2: begin
-        group_base = 4'd4;
         group_sources = 2'd1;
         group_ready = previous_done || done_blocks_q >= 3'd4;
       end
       3'd3: begin
-        group_base = 4'd5;
         group_sources = 2'd3;
         group_ready = above_ready_q[2] && (previous_done || done_blocks_q >= 3'd5);
       end
       default: begin
-        group_base = 4'd8;
         group_sources = 2'd3;
         group_ready = above_ready_q[3] && (previous_done || done_blocks_q == 3'd6);
       end
     endcase
-    issue_source_id = group_base + {2'b00, issue_source_q};
+    issue_source_id = group_base(issue_group_q) + {2'b00, issue_source_q};
     {issue_kind, issue_index} = source_decode(issue_source_id);
   end
 
@@ -366,14 +410,12 @@ module irec_pred (
   always_comb begin
     corner_ram = issue_index + 2'd1;
     source_dc = above_dc_q[issue_index];
-    source_ac = above_row_q[issue_index];
     source_m = above_m_q[issue_index];
     source_h = above_h_q[issue_index];
     source_avail = engine_has_above_q && above_intra_q[issue_index];
     source_steps = engine_acpred ? 2'd3 : 2'd0;
     case (issue_kind)
       KIND_CORNER: begin
-        source_ac = '0;
         source_steps = 2'd0;
         // Until its RAM returns this macroblock's above data, the corner is still the above register.
         if (above_tag_q[corner_ram] == engine_tag_q) begin
@@ -395,7 +437,6 @@ module irec_pred (
           2'd2:    source_dc = own_dc_q[4];
           default: source_dc = own_dc_q[5];
         endcase
-        source_ac = column_q[issue_index];
         source_m = left_m_q;
         source_h = left_h_q;
         source_avail = engine_column_q != 7'd0 && left_intra_q;
@@ -405,10 +446,49 @@ module irec_pred (
     endcase
   end
 
+  assign source_elements = {source_ac, source_dc};
+
+  // Pick the AC values through registered selects
+  // The selects are decoded from the next counter state, because each reaches 84 register bits.
+  always_comb begin
+    source_ac = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (above_select_q[i]) begin
+        source_ac = source_ac | above_row_q[i];
+      end
+      if (left_select_q[i]) begin
+        source_ac = source_ac | column_q[i];
+      end
+    end
+  end
+
   assign issue = !engine_fresh_q && issue_group_q != 3'd5 && group_ready;
   assign issue_last_step = (issue_step_q == source_steps);
   assign issue_last_source = (issue_source_q == group_sources - 2'd1);
   assign header_take = header_valid && groups_done_q == 3'd5 && previous_done;
+
+  // Step the group counters
+  always_comb begin
+    group_next = issue_group_q;
+    source_next = issue_source_q;
+    step_next = issue_step_q;
+    if (header_take) begin
+      group_next = header_next[7] ? 3'd0 : 3'd5;
+      source_next = '0;
+      step_next = '0;
+    end else if (issue) begin
+      step_next = issue_step_q + 2'd1;
+      if (issue_last_step) begin
+        step_next = '0;
+        source_next = issue_source_q + 2'd1;
+        if (issue_last_source) begin
+          source_next = '0;
+          group_next = issue_group_q + 3'd1;
+        end
+      end
+    end
+    {kind_next, index_next} = source_decode(group_base(group_next) + {2'b00, source_next});
+  end
 
   // Take the next header and walk the groups
   always_ff @(posedge clk or negedge rst_n) begin
@@ -424,7 +504,18 @@ module irec_pred (
       issue_group_q <= 3'd5;
       issue_source_q <= '0;
       issue_step_q <= '0;
+      above_select_q <= 4'b1000;
+      left_select_q <= '0;
+      step_select_q <= 4'b0001;
     end else begin
+      issue_group_q <= group_next;
+      issue_source_q <= source_next;
+      issue_step_q <= step_next;
+      for (int i = 0; i < 4; i++) begin
+        above_select_q[i] <= kind_next == KIND_ABOVE && index_next == 2'(i);
+        left_select_q[i] <= kind_next == KIND_LEFT && index_next == 2'(i);
+        step_select_q[i] <= step_next == 2'(i);
+      end
       engine_fresh_q <= 1'b0;
       if (header_take) begin
         engine_header_q <= header_next;
@@ -433,9 +524,6 @@ module irec_pred (
         left_m_q <= quantizer(engine_header_q[4:0]);
         left_h_q <= engine_header_q[5];
         left_intra_q <= engine_header_q[7];
-        issue_group_q <= header_next[7] ? 3'd0 : 3'd5;
-        issue_source_q <= '0;
-        issue_step_q <= '0;
         if (header_next[11]) begin
           engine_column_q <= '0;
           engine_has_above_q <= 1'b0;
@@ -444,16 +532,6 @@ module irec_pred (
           engine_has_above_q <= 1'b1;
         end else begin
           engine_column_q <= engine_column_q + 7'd1;
-        end
-      end else if (issue) begin
-        issue_step_q <= issue_step_q + 2'd1;
-        if (issue_last_step) begin
-          issue_step_q <= '0;
-          issue_source_q <= issue_source_q + 2'd1;
-          if (issue_last_source) begin
-            issue_source_q <= '0;
-            issue_group_q <= issue_group_q + 3'd1;
-          end
         end
       end
     end
@@ -498,7 +576,12 @@ module irec_pred (
     // Pick the operand
     always_comb begin
       element = {issue_step_q, 1'(l)};
-      value = (element == 3'd0) ? source_dc : source_ac[element - 3'd1];
+      value = '0;
+      for (int step = 0; step < 4; step++) begin
+        if (step_select_q[step]) begin
+          value = value | source_elements[2 * step + l];
+        end
+      end
       neighbor_step = (element == 3'd0) ? dc_step(source_m) : ac_step(source_m, source_h);
       current_step = (element == 3'd0) ? current_dc_step_q : current_ac_step_q;
       current_recip = (element == 3'd0) ? current_dc_recip_q : current_ac_recip_q;
@@ -725,7 +808,6 @@ module irec_pred (
   // Readout
 
   logic [1:0]       top_index;
-  logic [1:0]       column_index;
   logic [6:0][11:0] top_vector;
   logic [11:0]      left_value;
   logic [7:0][11:0] level;
@@ -751,6 +833,8 @@ module irec_pred (
       read_column_q <= '0;
       dc_done_q <= '0;
       token_pending_q <= 1'b0;
+      s_valid_q <= 1'b0;
+      s_end_q <= 1'b0;
       x_valid_q <= 1'b0;
       x_end_q <= 1'b0;
     end else begin
@@ -764,8 +848,10 @@ module irec_pred (
         token_pending_q <= 1'b1;
       end
       if (!stall) begin
-        x_valid_q <= row_go || token_go;
-        x_end_q <= token_go;
+        s_valid_q <= row_go || token_go;
+        s_end_q <= token_go;
+        x_valid_q <= s_valid_q;
+        x_end_q <= s_end_q;
       end
       if (row_go) begin
         read_row_q <= read_row_q + 3'd1;
@@ -786,27 +872,62 @@ module irec_pred (
 
   always_ff @(posedge clk) begin
     if (row_go) begin
-      x_row_q <= read_row_q;
-      x_block_q <= read_block;
-      x_from_left_q <= block_from_left_q[read_buffer_q];
-      x_avail_q <= block_avail_q[read_buffer_q];
-      x_dc_q <= block_dc_q[read_buffer_q];
-      x_intra_q <= row_header[7];
-      x_acpred_q <= row_header[7] && row_header[9];
-      x_m_q <= quantizer(row_header[4:0]);
-      x_h_q <= row_header[5];
-      x_nonuniform_q <= row_header[6];
-      x_info_q <= {row_header[12:10], row_header[8:7]};
-      x_ttype_q <= row_header[7] ? 2'd0 : row_header[16 + 2 * read_block +: 2];
+      s_row_q <= read_row_q;
+      s_block_q <= read_block;
+      s_from_left_q <= block_from_left_q[read_buffer_q];
+      s_avail_q <= block_avail_q[read_buffer_q];
+      s_dc_q <= block_dc_q[read_buffer_q];
+      s_intra_q <= row_header[7];
+      s_acpred_q <= row_header[7] && row_header[9];
+      s_m_q <= quantizer(row_header[4:0]);
+      s_h_q <= row_header[5];
+      s_nonuniform_q <= row_header[6];
+      s_info_q <= {row_header[12:10], row_header[8:7]};
+      s_ttype_q <= row_header[7] ? 2'd0 : row_header[16 + 2 * read_block +: 2];
+    end
+  end
+
+  // Wait for the row out of the inverse-scan buffer
+  // The neighbor selects are decoded here, so that the predictor adders see them as flops.
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      x_row_q <= s_row_q;
+      x_block_q <= s_block_q;
+      x_from_left_q <= s_from_left_q;
+      x_avail_q <= s_avail_q;
+      x_dc_q <= s_dc_q;
+      x_intra_q <= s_intra_q;
+      x_acpred_q <= s_acpred_q;
+      x_m_q <= s_m_q;
+      x_h_q <= s_h_q;
+      x_nonuniform_q <= s_nonuniform_q;
+      x_info_q <= s_info_q;
+      x_ttype_q <= s_ttype_q;
+      x_keep_q <= s_row_q == 3'd0 && s_block_q[2:1] == 2'd0;
+      for (int i = 0; i < 4; i++) begin
+        x_top_select_q[i] <= {s_block_q[2], s_block_q[0]} == 2'(i);
+        for (int e = 0; e < 7; e++) begin
+          x_left_select_q[7 * i + e] <= column_place(s_block_q) == 2'(i) && s_row_q == 3'(e + 1);
+        end
+      end
     end
   end
 
   // Add the DC and AC predictors
   always_comb begin
-    top_index = x_block_q[2] ? {1'b1, x_block_q[0]} : {1'b0, x_block_q[0]};
-    column_index = x_block_q[2] ? {1'b1, x_block_q[0]} : {1'b0, x_block_q[1]};
-    top_vector = above_row_q[top_index];
-    left_value = column_q[column_index][x_row_q - 3'd1];
+    top_index = {x_block_q[2], x_block_q[0]};
+    top_vector = '0;
+    left_value = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (x_top_select_q[i]) begin
+        top_vector = top_vector | above_row_q[i];
+      end
+      for (int e = 0; e < 7; e++) begin
+        if (x_left_select_q[7 * i + e]) begin
+          left_value = left_value | column_q[i][e];
+        end
+      end
+    end
     predict_top = x_acpred_q && !x_from_left_q && x_row_q == 3'd0;
     predict_left = x_acpred_q && x_from_left_q && x_row_q != 3'd0;
     for (int j = 0; j < 8; j++) begin
@@ -947,37 +1068,44 @@ module irec_pred (
 
     // Keep the first row and column after prediction
     if (x_advance) begin
-      if (x_row_q == 3'd0 && x_block_q[2:1] == 2'd0) begin
-        for (int j = 1; j < 8; j++) begin
-          above_row_q[{1'b0, x_block_q[0]}][j - 1] <= lane[j];
+      for (int i = 0; i < 2; i++) begin
+        if (x_keep_q && x_top_select_q[i]) begin
+          for (int j = 1; j < 8; j++) begin
+            above_row_q[i][j - 1] <= lane[j];
+          end
         end
       end
-      if (x_row_q != 3'd0) begin
-        column_q[column_index][x_row_q - 3'd1] <= lane[0];
+      for (int i = 0; i < 4; i++) begin
+        for (int e = 0; e < 7; e++) begin
+          if (x_left_select_q[7 * i + e]) begin
+            column_q[i][e] <= lane[0];
+          end
+        end
       end
     end
 
     // Take the above data of the next position
-  // The corner copy is taken from word 0 as well, because word 1 overwrites the above flags.
-    if (capture_valid_q[3]) begin
-      if (!capture_word_q[3]) begin
-        if (capture_index_q[3] != 2'd0) begin
-          corner_dc_q[capture_index_q[3] - 2'd1] <= above_dc_q[capture_index_q[3]];
-          corner_m_q[capture_index_q[3] - 2'd1] <= above_m_q[capture_index_q[3]];
-          corner_h_q[capture_index_q[3] - 2'd1] <= above_h_q[capture_index_q[3]];
-          corner_intra_q[capture_index_q[3] - 2'd1] <= above_intra_q[capture_index_q[3]];
+    // The corner copy is taken with word 0, because word 1 overwrites the above flags.
+    for (int i = 0; i < 4; i++) begin
+      if (load_low_q[i]) begin
+        if (i != 0) begin
+          corner_dc_q[i - 1] <= above_dc_q[i];
+          corner_m_q[i - 1] <= above_m_q[i];
+          corner_h_q[i - 1] <= above_h_q[i];
+          corner_intra_q[i - 1] <= above_intra_q[i];
         end
-        above_dc_q[capture_index_q[3]] <= pram_rdata[64 * capture_index_q[3] +: 12];
+        above_dc_q[i] <= fetch_data_q[11:0];
         for (int j = 0; j < 4; j++) begin
-          above_row_q[capture_index_q[3]][j] <= pram_rdata[64 * capture_index_q[3] + 12 + 12 * j +: 12];
+          above_row_q[i][j] <= fetch_data_q[12 + 12 * j +: 12];
         end
-      end else begin
+      end
+      if (load_high_q[i]) begin
         for (int j = 0; j < 3; j++) begin
-          above_row_q[capture_index_q[3]][4 + j] <= pram_rdata[64 * capture_index_q[3] + 12 * j +: 12];
+          above_row_q[i][4 + j] <= fetch_data_q[12 * j +: 12];
         end
-        above_m_q[capture_index_q[3]] <= pram_rdata[64 * capture_index_q[3] + 36 +: 5];
-        above_h_q[capture_index_q[3]] <= pram_rdata[64 * capture_index_q[3] + 41];
-        above_intra_q[capture_index_q[3]] <= pram_rdata[64 * capture_index_q[3] + 42];
+        above_m_q[i] <= fetch_data_q[40:36];
+        above_h_q[i] <= fetch_data_q[41];
+        above_intra_q[i] <= fetch_data_q[42];
       end
     end
   end
@@ -997,11 +1125,13 @@ module irec_pred (
       if (x_advance && x_row_q == 3'd0 && x_block_q >= 3'd2) begin
         above_ready_q[top_index] <= 1'b0;
       end
-      if (capture_valid_q[3] && !capture_word_q[3]) begin
-        above_tag_q[capture_index_q[3]] <= capture_tag_q[3];
-      end
-      if (capture_valid_q[3] && capture_word_q[3]) begin
-        above_ready_q[capture_index_q[3]] <= 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        if (load_low_q[i]) begin
+          above_tag_q[i] <= load_tag_q;
+        end
+        if (load_high_q[i]) begin
+          above_ready_q[i] <= 1'b1;
+        end
       end
     end
   end
@@ -1014,10 +1144,21 @@ module irec_pred (
       pram_req_q <= '0;
       pram_write_q <= 1'b0;
       capture_valid_q <= '0;
+      fetch_select_q <= '0;
+      load_low_q <= '0;
+      load_high_q <= '0;
     end else begin
       pram_req_q <= '0;
       pram_write_q <= 1'b0;
-      capture_valid_q <= {capture_valid_q[2:0], 1'b0};
+      capture_valid_q <= {capture_valid_q[3:0], 1'b0};
+
+      // Select the returning RAM, then the registers to load
+      for (int i = 0; i < 4; i++) begin
+        fetch_select_q[i] <= capture_valid_q[4] && capture_index_q[4] == 2'(i);
+      end
+      load_low_q <= fetch_select_q & {4{!fetch_word_q}};
+      load_high_q <= fetch_select_q & {4{fetch_word_q}};
+
       case (ram_step_q)
         3'd1: begin
           pram_req_q[ram_index_q] <= 1'b1;
@@ -1048,18 +1189,39 @@ module irec_pred (
     end
   end
 
+  // Select the returning RAM
+  always_comb begin
+    fetch_word = '0;
+    for (int i = 0; i < 4; i++) begin
+      fetch_word = fetch_word | ({60{fetch_select_q[i]}} & pram_rdata[64 * i +: 60]);
+    end
+  end
+
+  // Wait for the read data
+  // The far RAMs return a read sampled at edge k at edge k + 5, so the request is tracked for
+  // five cycles, the RAM is selected in the sixth and the word is registered in the seventh.
+  // Only then does it fan out to the above registers, which sit far from the macros.
   always_ff @(posedge clk) begin
-    capture_word_q <= {capture_word_q[2:0], ram_step_q == 3'd4};
-    capture_tag_q <= {capture_tag_q[2:0], ram_tag_q};
-    capture_index_q <= {capture_index_q[2:0], ram_index_q};
+    capture_word_q <= {capture_word_q[3:0], ram_step_q == 3'd4};
+    capture_tag_q <= {capture_tag_q[3:0], ram_tag_q};
+    capture_index_q <= {capture_index_q[3:0], ram_index_q};
+    fetch_word_q <= capture_word_q[4];
+    fetch_tag_q <= capture_tag_q[4];
+    load_tag_q <= fetch_tag_q;
+    fetch_data_q <= fetch_word;
+  end
+
+  // Write the record from the registered lanes of row 0
+  always_ff @(posedge clk) begin
     case (ram_step_q)
       3'd1: begin
         pram_addr_q <= {ram_column_q, 1'b0};
-        pram_wdata_q <= ram_word0_q;
+        pram_wdata_q <= {4'd0, p_lane_q[4], p_lane_q[3], p_lane_q[2], p_lane_q[1], p_lane_q[0]};
+        ram_word1_q <= {p_info_q[0], p_ac_step_q[0], p_m_q, p_lane_q[7], p_lane_q[6], p_lane_q[5]};
       end
       3'd2: begin
         pram_addr_q <= {ram_column_q, 1'b1};
-        pram_wdata_q <= ram_word1_q;
+        pram_wdata_q <= {21'd0, ram_word1_q};
       end
       3'd3: pram_addr_q <= {ram_next_q, 1'b0};
       3'd4: pram_addr_q <= {ram_next_q, 1'b1};
@@ -1071,8 +1233,6 @@ module irec_pred (
       ram_column_q <= read_column_q;
       ram_next_q <= next_column;
       ram_tag_q <= ~read_tag_q;
-      ram_word0_q <= {4'd0, lane[4], lane[3], lane[2], lane[1], lane[0]};
-      ram_word1_q <= {21'd0, x_intra_q, x_h_q, x_m_q, lane[7], lane[6], lane[5]};
     end
   end
 
@@ -1081,8 +1241,9 @@ module irec_pred (
   assign pram_addr = {4{pram_addr_q}};
   assign pram_wdata = {4{pram_wdata_q}};
 
-  assign front_idle = scan_idle && !l1_valid_q && !l2_valid_q && !x_valid_q && !p_valid_q &&
-                      !m_valid_q && !row_valid && !token_pending_q && ram_step_q == 3'd0 &&
-                      capture_valid_q == 4'd0;
+  assign front_idle = scan_idle && !l1_valid_q && !l2_valid_q && !s_valid_q && !x_valid_q &&
+                      !p_valid_q && !m_valid_q && !row_valid && !token_pending_q &&
+                      ram_step_q == 3'd0 && capture_valid_q == 5'd0 && fetch_select_q == 4'd0 &&
+                      load_low_q == 4'd0 && load_high_q == 4'd0;
 
 endmodule
