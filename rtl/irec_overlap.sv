@@ -36,32 +36,57 @@ module irec_overlap (
   localparam logic [5:0] ROWS = 6'd48;
 
   // Saturate to ten bits
-  function automatic logic [9:0] saturate(input logic signed [13:0] value);
-    if (value > 14'sd511)
-      return 10'h1ff;
-    if (value < -14'sd512)
-      return 10'h200;
+  function automatic logic [9:0] saturate(input logic signed [10:0] value);
+    if (value[10] != value[9])
+      return value[10] ? 10'h200 : 10'h1ff;
     return value[9:0];
   endfunction
 
-  // Smooth a, b | c, d across one edge
-  function automatic logic [39:0] smooth_edge(input logic [39:0] quad, input logic odd);
+  // Sum the four taps of one edge, shifted by three
+  function automatic logic [43:0] edge_sums(input logic [39:0] quad, input logic odd);
     logic signed [13:0] a;
     logic signed [13:0] b;
     logic signed [13:0] c;
     logic signed [13:0] d;
     logic signed [13:0] r1;
     logic signed [13:0] r2;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [13:0] sum_a;
+    logic signed [13:0] sum_b;
+    logic signed [13:0] sum_c;
+    logic signed [13:0] sum_d;
+    /* verilator lint_on UNUSEDSIGNAL */
     a = {{4{quad[9]}}, quad[9:0]};
     b = {{4{quad[19]}}, quad[19:10]};
     c = {{4{quad[29]}}, quad[29:20]};
     d = {{4{quad[39]}}, quad[39:30]};
     r1 = odd ? 14'sd3 : 14'sd4;
     r2 = odd ? 14'sd4 : 14'sd3;
-    smooth_edge[9:0]   = saturate(((a <<< 3) - a + d + r1) >>> 3);
-    smooth_edge[19:10] = saturate(((b <<< 3) - b - a + c + d + r2) >>> 3);
-    smooth_edge[29:20] = saturate(((c <<< 3) - c + a + b - d + r1) >>> 3);
-    smooth_edge[39:30] = saturate(((d <<< 3) - d + a + r2) >>> 3);
+    sum_a = (a <<< 3) - a + d + r1;
+    sum_b = (b <<< 3) - b - a + c + d + r2;
+    sum_c = (c <<< 3) - c + a + b - d + r1;
+    sum_d = (d <<< 3) - d + a + r2;
+    return {sum_d[13:3], sum_c[13:3], sum_b[13:3], sum_a[13:3]};
+  endfunction
+
+  // Smooth a, b | c, d across one edge
+  function automatic logic [39:0] smooth_edge(input logic [39:0] quad, input logic odd);
+    logic [43:0] sums;
+    sums = edge_sums(quad, odd);
+    for (int k = 0; k < 4; k++)
+      smooth_edge[10*k +: 10] = saturate(sums[11*k +: 11]);
+  endfunction
+
+  // Find the operation that writes a held line
+  function automatic logic [2:0] held_writer(input logic [2:0] line);
+    if (line[2])
+      return {2'b10, line[1]};
+    return {1'b0, line[0], 1'b1};
+  endfunction
+
+  // Tell the inner-edge operations
+  function automatic logic inner_op(input logic [2:0] operation);
+    return operation == 3'd0 || operation == 3'd2;
   endfunction
 
   // Place a block row in picture-line order
@@ -111,17 +136,28 @@ module irec_overlap (
   endfunction
 
   // Pick operand k of a horizontal edge operation
-  // Operations 0 and 1 are the inner edge, 2 to 5 the edge with the row above.
+  // Operations 0 and 2 are the inner edge, the others the edge with the row above. They
+  // alternate so that the engine never holds the store port for long.
   // The result is a held-line index when bit 6 is set and a slot otherwise.
   function automatic logic [6:0] edge_source(input logic [2:0] operation, input logic [1:0] k);
     case (operation)
       3'd0:    return {1'b0, 6'd12 + {3'd0, k, 1'b0}};
-      3'd1:    return {1'b0, 6'd13 + {3'd0, k, 1'b0}};
-      3'd2:    return {!k[1], 4'd0, k[0], 1'b0};
+      3'd2:    return {1'b0, 6'd13 + {3'd0, k, 1'b0}};
+      3'd1:    return {!k[1], 4'd0, k[0], 1'b0};
       3'd3:    return {!k[1], 4'd0, k[0], 1'b1};
       3'd4:    return k[1] ? {1'b0, 5'd16, k[0]} : {1'b1, 5'd2, k[0]};
       default: return k[1] ? {1'b0, 5'd20, k[0]} : {1'b1, 5'd3, k[0]};
     endcase
+  endfunction
+
+  // Pick the slot left of the vertical edge of a row
+  function automatic logic [5:0] neighbor_of(input logic chroma, input logic right,
+                                             input logic [5:0] target);
+    if (chroma)
+      return target;
+    if (right)
+      return {target[5:1], 1'b0};
+    return {target[5:1], 1'b1};
   endfunction
 
   // Row stage
@@ -131,6 +167,7 @@ module irec_overlap (
   logic [2:0]   row_block;
   logic [4:0]   row_info;
   logic         row_end;
+  logic [47:0]  neighbor_select;
 
   // Edge stage
   logic         edge_valid;
@@ -149,12 +186,10 @@ module irec_overlap (
   logic         store_row;
   logic         store_first;
   logic         store_buffer;
-  logic [5:0]   store_slot;
   logic [79:0]  store_data;
-  logic         patch_valid;
-  logic         patch_buffer;
-  logic [5:0]   patch_slot;
   logic [19:0]  patch_data;
+  logic [47:0]  store_select [2];
+  logic [47:0]  patch_select [2];
 
   // Picture state
   logic         picture_open;
@@ -188,11 +223,28 @@ module irec_overlap (
   logic [6:0]   group_column;
   logic [5:0]   group_beat;
   logic [1:0]   group_seq;
+  logic [5:0]   need_frame;
+  logic [5:0]   need_field;
+
+  // Read port
+  logic [47:0]  read_select [2];
+  logic [7:0]   read_held_select;
+  logic         read_stream;
+  logic [3:0]   read_operand;
+  logic         read_last_held;
+  logic [15:0]  read_tag;
 
   // Horizontal edge engine
   logic [5:0]   engine_ops;
-  logic [2:0]   engine_step;
+  logic [5:0]   engine_pending;
+  logic [1:0]   engine_step;
+  logic [2:0]   operand_op;
+  logic         operand_ready;
+  logic [2:0]   write_op;
+  logic [3:0]   write_step;
+  logic         engine_store;
   logic [79:0]  operand [4];
+  logic [87:0]  engine_sum [4];
 
   // Held lines of the row above
   logic [1:0]   held_state;
@@ -236,6 +288,7 @@ module irec_overlap (
   logic [5:0]   row_neighbor_slot;
   logic [7:0]   column_next;
   logic         advance;
+  logic         edge_move;
 
   always_comb begin
     row_first = !row_end && row_block == 3'd0 && row_index == 3'd0;
@@ -257,62 +310,27 @@ module irec_overlap (
     row_target = row_slot(row_block, row_index, row_info[1]);
     row_smooth = row_info[0] && row_info[2] && overlap_en;
     row_odd = row_block[2] ? row_index[0] : row_target[1];
+    row_neighbor_slot = neighbor_of(row_block[2], row_block[0], row_target);
 
-    // Pick the sample pair left of the edge
+    // Pick the buffer left of the edge
     if (!row_block[2] && row_block[0]) begin
       row_neighbor_buffer = row_buffer;
-      row_neighbor_slot = {row_target[5:1], 1'b0};
       row_neighbor_smooth = row_smooth;
     end else begin
       row_neighbor_buffer = !row_buffer;
-      row_neighbor_slot = row_block[2] ? row_target : {row_target[5:1], 1'b1};
       row_neighbor_smooth = row_smooth && row_column != 7'd0 && meta_smooth[!row_buffer];
     end
 
     // Drop rows outside a picture, hold them during the flush
     row_drop = row_end ? !picture_open : !(picture_open || row_start);
     row_go = row_drop || (!ending && (row_end || !occupied[row_buffer][row_target]));
-    row_pass = row_valid && row_go && advance;
+    row_pass = row_valid && row_go && edge_move;
   end
 
   // Vertical edge of the row
   logic [39:0] edge_result;
 
   assign edge_result = smooth_edge({edge_data[19:0], edge_neighbor}, edge_odd);
-
-  // Horizontal edge engine decode
-  logic         engine_busy;
-  logic [2:0]   engine_op;
-  logic [6:0]   engine_source;
-  logic         engine_read;
-  logic         engine_store;
-  logic         engine_held_write;
-  logic [319:0] engine_result;
-  logic [79:0]  engine_value;
-
-  always_comb begin
-    engine_op = 3'd0;
-    for (int i = 5; i >= 0; i--) begin
-      if (engine_ops[i])
-        engine_op = 3'(i);
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      logic [39:0] lane;
-      lane = smooth_edge({operand[3][10*j +: 10], operand[2][10*j +: 10],
-                          operand[1][10*j +: 10], operand[0][10*j +: 10]}, j[0]);
-      for (int k = 0; k < 4; k++)
-        engine_result[80*k + 10*j +: 10] = lane[10*k +: 10];
-    end
-    case (engine_step[1:0])
-      2'd0:    engine_value = engine_result[79:0];
-      2'd1:    engine_value = engine_result[159:80];
-      2'd2:    engine_value = engine_result[239:160];
-      default: engine_value = engine_result[319:240];
-    endcase
-  end
 
   // Readiness against the right neighbor
   logic [1:0]   group_lead;
@@ -330,38 +348,87 @@ module irec_overlap (
       right_progress = count[!group_buffer];
   end
 
-  assign engine_busy = engine_ops != 6'd0;
-  assign engine_source = edge_source(engine_op, engine_step[1:0]);
-  assign engine_read = engine_busy && !engine_step[2] &&
+  // Horizontal edge engine reads
+  logic         engine_reading;
+  logic [2:0]   engine_op;
+  logic [6:0]   engine_source;
+  logic         engine_read;
+  logic         read_free;
+
+  always_comb begin
+    engine_op = 3'd0;
+    for (int i = 5; i >= 0; i--) begin
+      if (engine_ops[i])
+        engine_op = 3'(i);
+    end
+  end
+
+  // Hold the read port while the beat it fetched waits for the formatter
+  assign read_free = !read_stream || !beat_valid || beat_ready;
+
+  assign engine_reading = engine_ops != 6'd0;
+  assign engine_source = edge_source(engine_op, engine_step);
+  assign engine_read = engine_reading && read_free &&
                        (engine_source[6] || group_closed ||
                         right_progress >= slot_need(engine_source[5:0], right_fieldtx));
-  assign engine_store = engine_busy && engine_step[2] && !engine_source[6];
-  assign engine_held_write = engine_busy && engine_step[2] && engine_source[6];
+
+  // Horizontal edge engine writes
+  logic [1:0]   write_index;
+  logic [6:0]   write_target;
+  logic         engine_held_write;
+  logic [87:0]  write_sum;
+  logic [79:0]  engine_value;
+
+  // Write the results in the order a, c, b, d to space out the stores
+  always_comb begin
+    write_index = 2'd0;
+    write_sum = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (write_step[p])
+        write_index = {p[0], p[1]};
+      write_sum = write_sum | (write_step[p] ? engine_sum[{p[0], p[1]}] : 88'd0);
+    end
+    for (int j = 0; j < 8; j++)
+      engine_value[10*j +: 10] = saturate(write_sum[11*j +: 11]);
+  end
+
+  assign write_target = edge_source(write_op, write_index);
+  assign engine_held_write = write_step != 4'd0 && write_target[6];
+  // Let rows fill the empty stages ahead of an engine store
   assign advance = !engine_store;
-  assign res_ready = advance && (!row_valid || row_go);
+  assign edge_move = advance || !edge_valid;
+  assign res_ready = !row_valid || (row_go && edge_move);
 
   // Stream of group beats
   logic         stream_held;
   logic [5:0]   stream_slot;
   logic         stream_read;
   logic         stream_last;
-  logic         read_held;
-  logic [5:0]   read_index;
-  logic [79:0]  read_data;
+  logic         stream_capture;
+  logic [5:0]   slot_next;
+  logic [6:0]   read_source;
 
   assign stream_held = group_beat < 6'd8;
   assign stream_slot = beat_slot(group_beat);
   assign stream_last = group_beat == (group_flush ? 6'd7 : 6'd47);
 
-  // Wait one cycle after the engine's last store before reading the lines back
-  assign stream_read = group_active && !engine_busy && !(store_valid && !store_row) &&
-                       (!beat_valid || beat_ready) &&
+  // Send a held line once its own operation is written, and the rest after the engine
+  assign stream_read = group_active && !engine_reading && read_free &&
+                       (stream_held ? !engine_pending[held_writer(group_beat[2:0])] :
+                                      engine_pending == 6'd0) &&
                        (stream_held || group_closed ||
-                        right_progress >= slot_need(stream_slot, right_fieldtx));
+                        right_progress >= (right_fieldtx ? need_field : need_frame));
+  assign stream_capture = read_stream && (!beat_valid || beat_ready);
 
-  assign read_held = engine_busy ? engine_source[6] : stream_held;
-  assign read_index = engine_busy ? engine_source[5:0] : (stream_held ? group_beat : stream_slot);
-  assign read_data = read_held ? held[read_index[2:0]] : buffer_read[group_buffer];
+  // Address the read port one cycle ahead of its data
+  always_comb begin
+    if (engine_reading)
+      read_source = engine_source;
+    else if (stream_held)
+      read_source = {1'b1, group_beat};
+    else
+      read_source = {1'b0, stream_slot};
+  end
 
   // Next group to start
   logic         next_mb;
@@ -409,6 +476,11 @@ module irec_overlap (
     fetch_second = held_state == HELD_SECOND;
   end
 
+  // Keep the old held lines until their last beat has been captured
+  logic         held_full;
+
+  assign held_full = held_state == HELD_FULL && !read_last_held;
+
   always_comb begin
     // Start the next macroblock group in the cycle of the last beat
     group_done = stream_read && stream_last;
@@ -416,14 +488,16 @@ module irec_overlap (
     start_seq = group_seq + {1'b0, group_done};
     start_lead = started - start_seq;
     start_buffer = start_seq[0];
-    mb_start = group_free && start_lead != 2'd0 && held_state == HELD_FULL &&
+    mb_start = group_free && start_lead != 2'd0 && held_full &&
                (start_lead[1] || (meta_closed[start_buffer] && count[start_buffer] == ROWS));
-    flush_start = group_free && start_lead == 2'd0 && ending && held_state == HELD_FULL;
+    flush_start = group_free && start_lead == 2'd0 && ending && held_full;
     top_edge = hsmooth && !meta_top[start_buffer] && above_intra && above_overlap &&
                overlap_en && !above_fieldtx && meta_smooth[start_buffer] &&
                !meta_fieldtx[start_buffer];
     inner_edge = hsmooth && meta_smooth[start_buffer] && !meta_fieldtx[start_buffer];
   end
+
+  assign slot_next = beat_slot(group_beat + 6'd1);
 
   // SRAM port
   logic [1:0]   write_lead;
@@ -454,40 +528,23 @@ module irec_overlap (
   // Line buffers, one clock gate per slot and part
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic [79:0] lines [48];
-    logic        patch_here;
-    logic        store_here;
-    logic [19:0] edge_half0;
-    logic [19:0] edge_other;
-
-    // Steer the edge columns of both writes
-    // A row of block 1 or 3 stores a right half and patches a left half of the same buffer
-    // in one cycle, while every other row patches only the other buffer, so two buses suffice.
-    assign patch_here = patch_valid && patch_buffer == 1'(b);
-    assign store_here = store_valid && store_buffer == 1'(b);
-    assign edge_half0 = patch_here ? patch_data : store_data[79:60];
-    assign edge_other = patch_here && !store_here ? patch_data : store_data[79:60];
 
     for (genvar s = 0; s < 48; s++) begin : g_slot
-      logic        store_hit;
-      logic        patch_hit;
       logic        body_clk;
       logic        edge_clk;
       logic [59:0] body;
       logic [19:0] edge_columns;
 
-      assign store_hit = store_here && store_slot == 6'(s);
-      assign patch_hit = patch_here && patch_slot == 6'(s);
-
       irec_clock_gate u_body_gate (
         .clk      (clk),
-        .enable   (store_hit),
+        .enable   (store_select[b][s]),
         .test_mode(test_mode),
         .gclk     (body_clk)
       );
 
       irec_clock_gate u_edge_gate (
         .clk      (clk),
-        .enable   (store_hit || patch_hit),
+        .enable   (store_select[b][s] || patch_select[b][s]),
         .test_mode(test_mode),
         .gclk     (edge_clk)
       );
@@ -495,16 +552,34 @@ module irec_overlap (
       always_ff @(posedge body_clk)
         body <= store_data[59:0];
 
+      // A store and a patch never meet in one slot
       always_ff @(posedge edge_clk)
-        edge_columns <= (s < 32 && s % 2 == 0) ? edge_half0 : edge_other;
+        edge_columns <= patch_select[b][s] ? patch_data : store_data[79:60];
 
       assign lines[s] = {edge_columns, body};
     end
 
-    assign buffer_read[b] = lines[read_index];
-    assign buffer_neighbor[b] = lines[row_neighbor_slot][79:60];
+    // Read through one-hot selects
+    always_comb begin
+      buffer_read[b] = '0;
+      buffer_neighbor[b] = '0;
+      for (int s = 0; s < 48; s++) begin
+        buffer_read[b] = buffer_read[b] | (read_select[b][s] ? lines[s] : 80'd0);
+        buffer_neighbor[b] = buffer_neighbor[b] | (neighbor_select[s] ? lines[s][79:60] : 20'd0);
+      end
+    end
+
     assign buffer_word[b] = write_word ? {lines[47], lines[39], lines[31], lines[30]} :
                                          {lines[46], lines[38], lines[29], lines[28]};
+  end
+
+  // Read data
+  logic [79:0] read_data;
+
+  always_comb begin
+    read_data = buffer_read[0] | buffer_read[1];
+    for (int e = 0; e < 8; e++)
+      read_data = read_data | (read_held_select[e] ? held[e] : 80'd0);
   end
 
   // Row pipeline control
@@ -514,18 +589,34 @@ module irec_overlap (
       edge_valid <= 1'b0;
       store_valid <= 1'b0;
       store_row <= 1'b0;
-      patch_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       if (res_ready)
         row_valid <= res_valid;
-      edge_valid <= row_valid && row_go && !row_drop && !row_end;
-      store_valid <= edge_valid;
-      store_row <= edge_valid;
-      patch_valid <= edge_valid && edge_smooth;
+      if (edge_move)
+        edge_valid <= row_valid && row_go && !row_drop && !row_end;
+      store_valid <= edge_valid || !advance;
+      store_row <= edge_valid && advance;
+    end
+  end
+
+  // Decode the store and patch slots ahead of the slot clock gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_select[0] <= '0;
+      store_select[1] <= '0;
+      patch_select[0] <= '0;
+      patch_select[1] <= '0;
     end else begin
-      store_valid <= 1'b1;
-      store_row <= 1'b0;
-      patch_valid <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 48; s++) begin
+          if (engine_store)
+            store_select[b][s] <= group_buffer == 1'(b) && write_target[5:0] == 6'(s);
+          else
+            store_select[b][s] <= edge_valid && edge_buffer == 1'(b) && edge_slot == 6'(s);
+          patch_select[b][s] <= advance && edge_valid && edge_smooth &&
+                                edge_neighbor_buffer == 1'(b) && edge_neighbor_slot == 6'(s);
+        end
+      end
     end
   end
 
@@ -533,6 +624,7 @@ module irec_overlap (
   logic row_clk;
   logic edge_clk;
   logic store_clk;
+  logic [5:0] input_target;
 
   irec_clock_gate u_row_gate (
     .clk      (clk),
@@ -555,12 +647,16 @@ module irec_overlap (
     .gclk     (store_clk)
   );
 
+  assign input_target = row_slot(res_block, res_index, res_info[1]);
+
   always_ff @(posedge row_clk) begin
     row_data <= res_data;
     row_index <= res_index;
     row_block <= res_block;
     row_info <= res_info;
     row_end <= res_end;
+    for (int s = 0; s < 48; s++)
+      neighbor_select[s] <= neighbor_of(res_block[2], res_block[0], input_target) == 6'(s);
   end
 
   always_ff @(posedge edge_clk) begin
@@ -579,15 +675,11 @@ module irec_overlap (
   always_ff @(posedge store_clk) begin
     if (engine_store) begin
       store_buffer <= group_buffer;
-      store_slot <= engine_source[5:0];
       store_data <= engine_value;
     end else begin
       store_first <= edge_first;
       store_buffer <= edge_buffer;
-      store_slot <= edge_slot;
       store_data <= edge_smooth ? {edge_data[79:20], edge_result[39:20]} : edge_data;
-      patch_buffer <= edge_neighbor_buffer;
-      patch_slot <= edge_neighbor_slot;
       patch_data <= edge_result[19:0];
     end
   end
@@ -605,12 +697,13 @@ module irec_overlap (
         count[store_buffer] <= store_first ? 6'd1 : count[store_buffer] + 6'd1;
         if (store_first)
           started <= started + 2'd1;
-        occupied[store_buffer][store_slot] <= 1'b1;
       end
 
-      // Free a slot once it is sent
-      if (stream_read && !stream_held && !group_flush)
-        occupied[group_buffer][stream_slot] <= 1'b0;
+      // Fill a slot with its row and free it once its beat has left the read port
+      for (int b = 0; b < 2; b++) begin
+        occupied[b] <= (occupied[b] | (store_row ? store_select[b] : 48'd0)) &
+                       ~(stream_capture ? read_select[b] : 48'd0);
+      end
 
       // Free the held lines once they are in the SRAM
       if (write_issue) begin
@@ -648,8 +741,11 @@ module irec_overlap (
       group_column <= 7'd0;
       group_beat <= 6'd0;
       group_seq <= 2'd0;
+      need_frame <= 6'd0;
+      need_field <= 6'd0;
       engine_ops <= 6'd0;
-      engine_step <= 3'd0;
+      engine_pending <= 6'd0;
+      engine_step <= 2'd0;
     end else begin
       // Take a macroblock start or an end token
       if (row_pass && !row_drop) begin
@@ -672,12 +768,14 @@ module irec_overlap (
         end
       end
 
-      // Step the horizontal edge engine
-      if (engine_busy && (engine_step[2] || engine_read)) begin
-        engine_step <= engine_step + 3'd1;
-        if (engine_step == 3'd7)
+      // Step the engine reads
+      if (engine_read) begin
+        engine_step <= engine_step + 2'd1;
+        if (engine_step == 2'd3)
           engine_ops[engine_op] <= 1'b0;
       end
+      if (write_step[3])
+        engine_pending[write_op] <= 1'b0;
 
       // Send a beat and close the group after its last one
       if (stream_read) begin
@@ -696,6 +794,16 @@ module irec_overlap (
         end
       end
 
+      // Keep the right-neighbor rows that the next beat waits for
+      // A group starts on a held line or on slot 0, and neither waits.
+      if (mb_start || flush_start) begin
+        need_frame <= 6'd0;
+        need_field <= 6'd0;
+      end else if (stream_read) begin
+        need_frame <= slot_need(slot_next, 1'b0);
+        need_field <= slot_need(slot_next, 1'b1);
+      end
+
       // Start a group
       if (mb_start) begin
         group_active <= 1'b1;
@@ -705,8 +813,9 @@ module irec_overlap (
         group_closed <= meta_closed[start_buffer];
         group_column <= meta_column[start_buffer];
         group_beat <= meta_top[start_buffer] ? 6'd8 : 6'd0;
-        engine_ops <= {{4{top_edge}}, {2{inner_edge}}};
-        engine_step <= 3'd0;
+        engine_ops <= {top_edge, top_edge, top_edge, inner_edge, top_edge, inner_edge};
+        engine_pending <= {top_edge, top_edge, top_edge, inner_edge, top_edge, inner_edge};
+        engine_step <= 2'd0;
       end else if (flush_start) begin
         group_active <= 1'b1;
         group_flush <= 1'b1;
@@ -714,8 +823,38 @@ module irec_overlap (
         group_column <= flush_column;
         group_beat <= 6'd0;
         engine_ops <= 6'd0;
+        engine_pending <= 6'd0;
       end
     end
+  end
+
+  // Read port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stream <= 1'b0;
+      read_operand <= 4'd0;
+      read_last_held <= 1'b0;
+    end else begin
+      if (read_free) begin
+        read_stream <= stream_read;
+        read_last_held <= stream_read && group_beat == 6'd7;
+      end
+      for (int k = 0; k < 4; k++)
+        read_operand[k] <= engine_read && engine_step == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_free) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < 48; s++)
+          read_select[b][s] <= !read_source[6] && group_buffer == 1'(b) && read_source[5:0] == 6'(s);
+      end
+      for (int e = 0; e < 8; e++)
+        read_held_select[e] <= read_source[6] && read_source[2:0] == 3'(e);
+    end
+    if (stream_read)
+      read_tag <= tag_of(group_beat, group_column, above_intra, group_intra);
   end
 
   // Operands of the engine
@@ -725,7 +864,7 @@ module irec_overlap (
 
     irec_clock_gate u_gate (
       .clk      (clk),
-      .enable   (engine_read && engine_step[1:0] == 2'(k)),
+      .enable   (read_operand[k]),
       .test_mode(test_mode),
       .gclk     (operand_clk)
     );
@@ -736,11 +875,53 @@ module irec_overlap (
     assign operand[k] = value;
   end
 
+  // Engine pipeline control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_op <= 3'd0;
+      operand_ready <= 1'b0;
+      write_op <= 3'd0;
+      write_step <= 4'd0;
+      engine_store <= 1'b0;
+    end else begin
+      if (engine_read && engine_step == 2'd3)
+        operand_op <= engine_op;
+      operand_ready <= read_operand[3];
+      if (operand_ready)
+        write_op <= operand_op;
+      write_step <= {write_step[2:0], operand_ready};
+
+      // Ops 0 and 2 store all four results, the others c and d
+      engine_store <= (operand_ready && inner_op(operand_op)) || write_step[0] ||
+                      (write_step[1] && inner_op(write_op)) || write_step[2];
+    end
+  end
+
+  // Sums of the engine
+  logic sum_clk;
+
+  irec_clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (operand_ready),
+    .test_mode(test_mode),
+    .gclk     (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      logic [43:0] lane;
+      lane = edge_sums({operand[3][10*j +: 10], operand[2][10*j +: 10],
+                        operand[1][10*j +: 10], operand[0][10*j +: 10]}, j[0]);
+      for (int k = 0; k < 4; k++)
+        engine_sum[k][11*j +: 11] <= lane[11*k +: 11];
+    end
+  end
+
   // Beat register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       beat_valid <= 1'b0;
-    else if (stream_read)
+    else if (stream_capture)
       beat_valid <= 1'b1;
     else if (beat_ready)
       beat_valid <= 1'b0;
@@ -750,14 +931,14 @@ module irec_overlap (
 
   irec_clock_gate u_beat_gate (
     .clk      (clk),
-    .enable   (stream_read),
+    .enable   (stream_capture),
     .test_mode(test_mode),
     .gclk     (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
     beat_data <= read_data;
-    beat_tag <= tag_of(group_beat, group_column, above_intra, group_intra);
+    beat_tag <= read_tag;
   end
 
   // Fetch of the held lines
@@ -786,7 +967,8 @@ module irec_overlap (
             held_state <= HELD_FULL;
         end
         default: begin
-          if ((mb_start && meta_top[start_buffer]) || (stream_read && group_beat == 6'd7))
+          // Refill only after the last held beat has left the read port
+          if ((mb_start && meta_top[start_buffer]) || (stream_capture && read_last_held))
             held_state <= HELD_EMPTY;
         end
       endcase
@@ -804,7 +986,7 @@ module irec_overlap (
 
     irec_clock_gate u_gate (
       .clk      (clk),
-      .enable   (capture || (engine_held_write && engine_source[2:0] == 3'(e))),
+      .enable   (capture || (engine_held_write && write_target[2:0] == 3'(e))),
       .test_mode(test_mode),
       .gclk     (held_clk)
     );
@@ -862,6 +1044,6 @@ module irec_overlap (
   end
 
   assign idle = !picture_open && !row_valid && !edge_valid && !store_valid && !beat_valid &&
-                !group_active && job_pending == 2'b00 && fetch_pipe == 5'd0;
+                !read_stream && !group_active && job_pending == 2'b00 && fetch_pipe == 5'd0;
 
 endmodule
