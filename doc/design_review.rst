@@ -27,31 +27,31 @@ First review
      - high
      - Three macros for luma and three for chroma, one shared address, flags
        in the spare bits.
-     - bench ``power_virus`` and the 2,048-pixel rows of ``config``
-     - not run yet
+     - bench ``power_virus`` and the 2,048-pixel picture of ``config``
+     - passes, bench at 586f612
    * - R2
      - Smoothing the edge between two field-transformed macroblock rows within
        each field needs lines 12 to 15 above, and only two are held.
      - high
      - The edge between macroblock rows is smoothed only when both are
        frame-transformed and ``HSMOOTH`` is set; fields are never mixed.
-     - bench ``fieldframe``
-     - not run yet
+     - bench ``overlap_mix``
+     - passes, bench at 586f612
    * - R3
      - An intra block with AC prediction after a DC-only block: the scan order
        depends on a direction known only two cycles later.
      - high
      - The inverse-scan buffer stores by scan position and maps on read-out;
        the DC goes straight to the predictor.
-     - bench ``prediction``
-     - not run yet
+     - bench ``pred_quant`` and ``narrow``
+     - passes, bench at 586f612
    * - R4
      - ``rst_core_n`` alone during fetch traffic drops the two stages and up
        to 11 beats and credits.
      - high
      - The fetch pipeline has no reset and an ungated clock.
      - bench ``core_reset``
-     - not run yet
+     - passes, bench at 586f612
    * - R5
      - An APB write of the width or of BIST start while only the core is in
        reset is lost, and readback disagrees with the core.
@@ -60,7 +60,7 @@ First review
        picture start by handshake; BIST start is refused while the core is in
        reset; ``CORE_RESET`` is readable.
      - bench ``core_reset``, ``apb_reset``, ``bist``
-     - not run yet
+     - passes, bench at 586f612
    * - R6
      - With the whole datapath in a 436 um band, the band reaches 80 to 90%
        density after scan, clock tree and repair.
@@ -68,7 +68,7 @@ First review
      - T-shaped logic region: the transform moves into the corridor; the flow
        reports the density of each region.
      - placement run with the per-region density report
-     - not run yet
+     - band 59.9%, corridor 58.5% after placement (run P2)
    * - R7
      - A width change written during the last row's flush cuts the flush
        short or wraps the new picture's first row.
@@ -76,7 +76,7 @@ First review
      - The copy is taken at the picture start (``PIC_START``), after the
        flush; ``BUSY`` is readable.
      - bench ``config``
-     - not run yet
+     - passes, bench at 586f612
    * - R8
      - BIST started after the last macroblock but before the flush
        overwrites the held lines; the datasheet forbids an access around a
@@ -85,15 +85,15 @@ First review
      - ``BUSY`` covers held lines and unsent samples, and BIST start is
        refused while busy; ``A_BIST_EN`` changes only after a quiet cycle.
      - bench ``bist``
-     - not run yet
+     - passes, bench at 586f612; the enable assertion is not written yet
    * - R9
      - At maximum levels and quantizer 31, a dequantized coefficient needs 17
        bits; an unbounded model and the RTL disagree.
      - medium
      - The dequantizer saturates to -2,048 to 2,047 in the specification,
        the model and the RTL.
-     - bench ``power_virus`` and ``prediction``
-     - not run yet
+     - bench ``power_virus`` and ``pred_quant``
+     - passes, bench at 586f612
    * - R10
      - DC-only macroblocks still need 48 formatter beats, so "never stalled
        while ``smp_ready`` is high" is false for sparse streams.
@@ -105,8 +105,8 @@ First review
        of its beats in one block takes longer, as the front half's own
        stream tests showed (3,178 cycles against 2,602 on a random sparse
        picture).
-     - bench ``sparse``
-     - not run yet
+     - bench ``dc_rate`` and ``narrow``
+     - passes, bench at 586f612 (96.0 cycles at 4 points)
    * - R11
      - A macro channel drained only at the corridor end carries about 293 nets
        through about 370 usable tracks.
@@ -129,8 +129,8 @@ First review
      - medium
      - The link input delays coefficients two beats behind the header; the
        rescaling is done in those beats.
-     - placed timing of the DC loop; bench ``prediction``
-     - not run yet
+     - placed timing of the DC loop; bench ``pred_quant``
+     - bench passes; no DC-loop endpoint fails at placement (run P2)
    * - R14
      - SRAM data-input hold of 0.5 to 1.05 ns against a register beside the
        macro needs about 1,400 hold buffers.
@@ -166,8 +166,8 @@ Second review
      - high
      - ``MODE.HSMOOTH``, reset 0, enables horizontal-edge smoothing; with it
        clear no horizontal edge is smoothed, internal ones included.
-     - bench ``fieldframe`` (the 0, 0, 64, 64 case checked directly)
-     - not run yet
+     - bench ``overlap_mix`` (the 0, 0, 64, 64 case checked directly)
+     - passes, bench at 586f612
    * - S2
      - Nothing marks a picture's end, so the last row's held lines stay in
        the SRAMs after a pause, and BIST is refused for good.
@@ -175,7 +175,7 @@ Second review
      - ``PIC_LAST`` in the header; the flush starts after that macroblock
        without waiting for another beat.
      - bench ``config`` and ``bist``
-     - not run yet
+     - passes, bench at 586f612
    * - S3
      - Two programs alternating picture by picture: software cannot tell when
        a copy was taken, so a picture can start with the other program's
@@ -185,7 +185,7 @@ Second review
        ``presetn``; a picture start waits for it; ``COPY_COUNT`` in
        ``STATUS``.
      - bench ``config`` and ``apb_reset``
-     - not run yet
+     - passes, bench at 586f612
    * - S4
      - After ``rst_core_n`` in mid-picture the entropy decoder still offers
        the rest of the macroblock; holding ``coef_ready`` low hangs the link
@@ -194,7 +194,7 @@ Second review
      - After a core reset the core accepts and discards beats until a
        picture start.
      - bench ``core_reset``
-     - not run yet
+     - passes, bench at 586f612
    * - S5
      - A BIST start accepted on a busy bit that is several core cycles old
        can meet a macroblock that has begun to arrive.
@@ -203,4 +203,4 @@ Second review
        refusing; ``pready`` stays low until the answer returns; a core reset
        refuses.
      - bench ``bist``
-     - not run yet
+     - passes, bench at 586f612

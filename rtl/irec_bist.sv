@@ -107,24 +107,31 @@ module irec_bist (
       case (state)
         IDLE: begin
           if (start) begin
-            state      <= SETUP;
-            done       <= 1'b0;
-            fail_any   <= 1'b0;
-            bist_mode  <= 1'b1;
-            bist_clear <= 1'b1;
+            state       <= SETUP;
+            drain_count <= 3'd0;
+            done        <= 1'b0;
+            fail_any    <= 1'b0;
+            bist_mode   <= 1'b1;
+            bist_clear  <= 1'b1;
           end
         end
 
+        // Keep two quiet cycles after the mode switch
+        // The datasheet allows no access in the cycle after A_BIST_EN
+        // changes, so the first access reaches the pins two cycles after it.
         SETUP: begin
-          state      <= MARCH;
-          element    <= 3'd0;
-          phase      <= 1'b0;
-          bist_clear <= 1'b0;
-          bist_req   <= 1'b1;
-          bist_write <= 1'b1;
-          bist_addr  <= 8'd0;
-          bist_value <= 1'b0;
-          bist_check <= 1'b0;
+          bist_clear  <= 1'b0;
+          drain_count <= 3'd1;
+          if (drain_count != 3'd0) begin
+            state      <= MARCH;
+            element    <= 3'd0;
+            phase      <= 1'b0;
+            bist_req   <= 1'b1;
+            bist_write <= 1'b1;
+            bist_addr  <= 8'd0;
+            bist_value <= 1'b0;
+            bist_check <= 1'b0;
+          end
         end
 
         MARCH: begin

@@ -198,6 +198,35 @@ module irec_sram #(
     dout_q <= macro_dout;
   end
 
+  // Check the quiet cycles around a change of A_BIST_EN
+  // The datasheet forbids any access in the cycle before and the cycle after
+  // the switch between functional and BIST ports. These registers feed only
+  // the assertions, so synthesis removes them.
+  logic checking;
+  logic bist_en_seen;
+  logic access_seen;
+  logic switched_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_en_seen  <= pin_bist_en;
+    access_seen   <= pin_men | pin_bist_men;
+    switched_seen <= checking && (pin_bist_en != bist_en_seen);
+    if (checking && (pin_bist_en != bist_en_seen)) begin
+      assert (!(pin_men | pin_bist_men | access_seen));
+    end
+    if (switched_seen) begin
+      assert (!(pin_men | pin_bist_men));
+    end
+  end
+
   // Compare with the background
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
