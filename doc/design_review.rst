@@ -85,7 +85,7 @@ First review
      - ``BUSY`` covers held lines and unsent samples, and BIST start is
        refused while busy; ``A_BIST_EN`` changes only after a quiet cycle.
      - bench ``bist``
-     - passes, bench at 586f612; the enable assertion is not written yet
+     - passes, bench at fa323b1 with the wrapper's assertion on the enables
    * - R9
      - At maximum levels and quantizer 31, a dequantized coefficient needs 17
        bits; an unbounded model and the RTL disagree.

@@ -168,7 +168,7 @@ module irec_pred (
   logic [1:0][11:0] e1_value_q;
   logic [1:0][5:0]  e1_step_q;
   logic [1:0][18:0] e1_recip_q;
-  logic [1:0]       e1_same_q;
+  logic [1:0][5:0]  e1_current_q;
   logic [1:0][17:0] e2_scaled_q;
   logic [1:0][11:0] e2_value_q;
   logic [1:0][18:0] e2_recip_q;
@@ -594,13 +594,15 @@ module irec_pred (
       e1_value_q[l] <= value;
       e1_step_q[l] <= neighbor_step;
       e1_recip_q[l] <= current_recip;
-      e1_same_q[l] <= (neighbor_step == current_step);
+      e1_current_q[l] <= current_step;
 
       // Scale by the neighbor step
       e2_scaled_q[l] <= scaled;
       e2_value_q[l] <= e1_value_q[l];
       e2_recip_q[l] <= e1_recip_q[l];
-      e2_same_q[l] <= e1_same_q[l];
+
+      // Compare the steps one stage after the pick, because the source decode leaves no time for it.
+      e2_same_q[l] <= (e1_step_q[l] == e1_current_q[l]);
 
       // Multiply by the reciprocal in three slices
       e3_low_q[l] <= 25'($signed(e2_scaled_q[l]) * $signed({1'b0, e2_recip_q[l][6:0]}));

@@ -29,7 +29,7 @@ module irec_xform #(
   localparam bit FULL_RATE = TRANSFORM_POINTS == 8;
 
   // Tags carry width 8, height 8, block, info and end, from the top bit down.
-  // The transpose buffer drops the width flag and the output buffer both flags.
+  // The transpose buffer drops the width flag and the saturation stage both flags.
   localparam int ROW_TAG = 11;
   localparam int COLUMN_TAG = 10;
   localparam int OUT_TAG = 9;
@@ -207,23 +207,30 @@ module irec_xform #(
   logic                  column_b_bank;
   logic [2:0]            column_b_index;
   logic [COLUMN_TAG-1:0] column_b_tag;
+  logic                  column_c_valid;
+  logic                  column_c_phase;
+  logic                  column_c_bank;
+  logic [2:0]            column_c_index;
+  logic [OUT_TAG-1:0]    column_c_tag;
   logic [1:0]            output_full;
   logic                  output_write;
   logic                  output_complete;
 
-  assign column_go = !(column_b_valid & output_full[column_b_bank]);
-  assign output_write = column_b_valid & !output_full[column_b_bank] & !column_b_tag[0];
-  assign output_complete = column_b_valid & !output_full[column_b_bank] &
-                           (column_b_tag[0] | column_b_index == 3'd7) &
-                           (FULL_RATE | column_b_phase);
+  assign column_go = !(column_c_valid & output_full[column_c_bank]);
+  assign output_write = column_c_valid & !output_full[column_c_bank] & !column_c_tag[0];
+  assign output_complete = column_c_valid & !output_full[column_c_bank] &
+                           (column_c_tag[0] | column_c_index == 3'd7) &
+                           (FULL_RATE | column_c_phase);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_a_valid <= 1'b0;
       column_b_valid <= 1'b0;
+      column_c_valid <= 1'b0;
     end else if (column_go) begin
       column_a_valid <= column_line_valid;
       column_b_valid <= column_a_valid;
+      column_c_valid <= column_b_valid;
     end
   end
 
@@ -240,6 +247,12 @@ module irec_xform #(
       column_b_index <= column_a_index;
       column_b_tag <= column_a_tag;
     end
+    if (column_go & column_b_valid) begin
+      column_c_phase <= column_b_phase;
+      column_c_bank <= column_b_bank;
+      column_c_index <= column_b_index;
+      column_c_tag <= column_b_tag[OUT_TAG-1:0];
+    end
   end
 
   // Compute both passes
@@ -250,6 +263,7 @@ module irec_xform #(
   logic [1:0]  b_eight;
   logic [1:0]  load_a;
   logic [1:0]  load_b;
+  logic        load_c;
   logic [15:0] pass_result [2][8];
 
   assign line_phase = {column_line_phase, row_line_phase};
@@ -258,6 +272,7 @@ module irec_xform #(
   assign b_eight = {column_b_tag[9], row_b_tag[10]};
   assign load_a = {column_go & column_line_valid, row_go & row_line_valid};
   assign load_b = {column_go & column_a_valid, row_go & row_a_valid};
+  assign load_c = column_go & column_b_valid;
 
   for (genvar pass = 0; pass < 2; pass++) begin : g_pass
     localparam int INPUT_WIDTH = pass == 0 ? 12 : 16;
@@ -269,6 +284,7 @@ module irec_xform #(
 
     logic [TERM_WIDTH-1:0] coef [8];
     logic [15:0]           quad_result [4*QUADS];
+    logic [15:0]           quad_output [4*QUADS];
 
     // Sign-extend the line
     for (genvar k = 0; k < 8; k++) begin : g_coef
@@ -433,10 +449,25 @@ module irec_xform #(
       end
     end
 
+    // Register the column sums
+    // The column pass saturates in its own stage, because the butterfly add,
+    // saturation and bank write do not fit in one cycle together.
+    if (pass == 1) begin : g_column_stage
+      always_ff @(posedge clk) begin
+        if (load_c) begin
+          for (int k = 0; k < 4*QUADS; k++) begin
+            quad_output[k] <= quad_result[k];
+          end
+        end
+      end
+    end else begin : g_row_stage
+      assign quad_output = quad_result;
+    end
+
     // Place quad outputs by column
     for (genvar p = 0; p < 8; p++) begin : g_place
       localparam int QUAD = QUADS == 2 ? (p ^ (p >> 1)) & 1 : 0;
-      assign pass_result[pass][p] = quad_result[4*QUAD + p/2];
+      assign pass_result[pass][p] = quad_output[4*QUAD + p/2];
     end
   end
 
@@ -512,8 +543,8 @@ module irec_xform #(
       for (genvar group = 0; group < GROUPS; group++) begin : g_group
         logic enable;
 
-        assign enable = output_write & column_b_bank == 1'(b) & column_b_index == 3'(l) &
-                        (GROUPS == 1 || column_b_phase == 1'(group));
+        assign enable = output_write & column_c_bank == 1'(b) & column_c_index == 3'(l) &
+                        (GROUPS == 1 || column_c_phase == 1'(group));
 
         irec_clock_gate u_clock_gate (
           .clk       (clk),
@@ -542,7 +573,7 @@ module irec_xform #(
       output_full <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (output_complete & column_b_bank == 1'(b)) begin
+        if (output_complete & column_c_bank == 1'(b)) begin
           output_full[b] <= 1'b1;
         end else if (output_release & out_bank == 1'(b)) begin
           output_full[b] <= 1'b0;
@@ -553,22 +584,43 @@ module irec_xform #(
 
   always_ff @(posedge clk) begin
     if (output_complete) begin
-      output_tag[column_b_bank] <= column_b_tag[OUT_TAG-1:0];
+      output_tag[column_c_bank] <= column_c_tag;
     end
   end
 
   // Send output rows
+  // A two-entry queue drives the result port. Only its read slot and valid
+  // flags depend on res_ready, because the smoother's ready arrives late.
 
-  assign out_load = output_full[out_bank] & (!res_valid | res_ready);
+  logic [1:0]         queue_valid;
+  logic               queue_write;
+  logic               queue_read;
+  logic [79:0]        queue_data [2];
+  logic [2:0]         queue_index [2];
+  logic [OUT_TAG-1:0] queue_tag [2];
+  logic               queue_pop;
+
+  assign out_load = output_full[out_bank] & !queue_valid[queue_write];
   assign output_release = out_load & (out_row == 3'd7 | output_tag[out_bank][0]);
+  assign queue_pop = res_valid & res_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
+      queue_valid <= 2'b00;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
       out_bank <= 1'b0;
       out_row <= 3'd0;
     end else begin
-      res_valid <= out_load | (res_valid & !res_ready);
+      for (int e = 0; e < 2; e++) begin
+        if (out_load & queue_write == 1'(e)) begin
+          queue_valid[e] <= 1'b1;
+        end else if (queue_pop & queue_read == 1'(e)) begin
+          queue_valid[e] <= 1'b0;
+        end
+      end
+      queue_write <= queue_write ^ out_load;
+      queue_read <= queue_read ^ queue_pop;
       if (out_load) begin
         out_row <= output_release ? 3'd0 : out_row + 3'd1;
         out_bank <= out_bank ^ output_release;
@@ -577,17 +629,25 @@ module irec_xform #(
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      for (int j = 0; j < 8; j++) begin
-        res_data[10*j +: 10] <= output_word[out_bank][j][out_row];
+    for (int e = 0; e < 2; e++) begin
+      if (out_load & queue_write == 1'(e)) begin
+        for (int j = 0; j < 8; j++) begin
+          queue_data[e][10*j +: 10] <= output_word[out_bank][j][out_row];
+        end
+        queue_index[e] <= out_row;
+        queue_tag[e] <= output_tag[out_bank];
       end
-      res_index <= out_row;
-      {res_block, res_info, res_end} <= output_tag[out_bank];
     end
   end
 
+  // Read the oldest entry
+  assign res_valid = |queue_valid;
+  assign res_data = queue_data[queue_read];
+  assign res_index = queue_index[queue_read];
+  assign {res_block, res_info, res_end} = queue_tag[queue_read];
+
   assign idle = !(row_line_valid | row_block_open | row_a_valid | row_b_valid |
                   (|transpose_full) | column_line_valid | column_a_valid |
-                  column_b_valid | (|output_full) | res_valid);
+                  column_b_valid | column_c_valid | (|output_full) | res_valid);
 
 endmodule
