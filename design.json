@@ -61,8 +61,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=bist",
-      "+test=narrow"
+      "+test=bist +sram_fault=u_pred_ram_1,u_pred_ram_2,u_ovl_ram_0,u_ovl_ram_3,u_ovl_ram_5 +sram_fault_run=2",
+      "+test=narrow",
+      "+test=bist +sram_fault=u_pred_ram_0,u_pred_ram_3,u_ovl_ram_1,u_ovl_ram_2,u_ovl_ram_4 +sram_fault_run=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -573,8 +573,8 @@ reset, and then completes normally.
    ``coef_mb_start`` and ``PIC_START`` is offered. That beat starts a picture
    as usual (configuration copy, then processing). The register file keeps
    its contents. A configuration handshake that was in progress ends; if the
-   register file had acknowledged, ``COMMIT`` is cleared as though the copy
-   had been taken, so software must set ``COMMIT`` again after a core reset
+   register file had acknowledged, ``COMMIT`` is cleared and ``COPY_COUNT``
+   incremented as though the copy had been taken, so software must set ``COMMIT`` again after a core reset
    before the next picture can start. A BIST request that is waiting for the
    core's answer is refused.
 

@@ -201,7 +201,8 @@ module irec_sram #(
   // Check the quiet cycles around a change of A_BIST_EN
   // The datasheet forbids any access in the cycle before and the cycle after
   // the switch between functional and BIST ports. These registers feed only
-  // the assertions, so synthesis removes them.
+  // the assertions, so synthesis removes them. The reset level gates the
+  // check because a simulation can start inside reset with no falling edge.
   logic checking;
   logic bist_en_seen;
   logic access_seen;
@@ -218,11 +219,11 @@ module irec_sram #(
   always_ff @(posedge clk) begin
     bist_en_seen  <= pin_bist_en;
     access_seen   <= pin_men | pin_bist_men;
-    switched_seen <= checking && (pin_bist_en != bist_en_seen);
-    if (checking && (pin_bist_en != bist_en_seen)) begin
+    switched_seen <= rst_n && checking && (pin_bist_en != bist_en_seen);
+    if (rst_n && checking && (pin_bist_en != bist_en_seen)) begin
       assert (!(pin_men | pin_bist_men | access_seen));
     end
-    if (switched_seen) begin
+    if (rst_n && switched_seen) begin
       assert (!(pin_men | pin_bist_men));
     end
   end

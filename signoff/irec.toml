@@ -28,3 +28,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "mux-D scan flops and chain stitching are added in the layout flow; the RTL ties scan_out low"
+
+# SRAM model that can inject a stuck-at fault for the BIST runs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]

@@ -321,6 +321,9 @@ module irec_tb;
     string problem;
     int number;
 
+    // Judge no sample before the power-up reset has acted
+    if (!core_reset_acted) return;
+
     if (hold_armed && rst_core_n && (smp_valid !== 1'b1 || smp_data !== held_data || smp_tag !== held_tag))
       fail($sformatf("sample beat changed while smp_ready was low: tag %h data %h became valid %b tag %h data %h",
                      held_tag, held_data, smp_valid, smp_tag, smp_data));
@@ -411,10 +414,13 @@ module irec_tb;
   endtask
 
   // Watch the core reset
+  bit core_reset_acted = 1'b0;
+
   task automatic step_reset();
     // Give the power-up reset two edges to act on registers that started low
     if (!rst_core_n) begin
       release_edges = 0;
+      if (cycle > 2) core_reset_acted = 1'b1;
       if (cycle > 2 && (coef_ready !== 1'b0 || smp_valid !== 1'b0))
         fail($sformatf("coef_ready %b smp_valid %b during core reset", coef_ready, smp_valid));
       return;
@@ -445,6 +451,26 @@ module irec_tb;
       if (cycle > watchdog_cycles)
         fail($sformatf("watchdog: %0d cycles, %0d of %0d beats taken, %0d of %0d samples", cycle, beats_taken,
                        stim_count, expect_next, expect_count));
+    end
+  end
+
+  // Probe coef_ready against coef_valid within a cycle
+  // Every other cycle, coef_valid is flipped between the edges and restored
+  // before the next one, so the link's transfers stay as the bench drives them.
+  longint ready_probes = 0;
+
+  always @(posedge clk_core) begin
+    logic steady;
+
+    if (cycle[0] && rst_core_n && !finished) begin
+      #(core_period * 0.3);
+      steady = coef_ready;
+      coef_valid = !coef_valid;
+      #(core_period * 0.1);
+      if (rst_core_n && coef_ready !== steady)
+        fail($sformatf("coef_ready went from %b to %b as coef_valid changed within the cycle", steady, coef_ready));
+      coef_valid = !coef_valid;
+      ready_probes++;
     end
   end
 
@@ -571,6 +597,64 @@ module irec_tb;
     apb_access(1'b1, ADDR_CTRL, 32'h2, data, refused, waits);
   endtask
 
+  // Faults that the SRAM model injects
+  string fault_list = "";
+  int fault_run = 1;
+  logic [9:0] fault_bits = '0;
+  int bist_runs = 0;
+
+  function automatic int find(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Map each listed instance to its BIST_RESULT bit
+  task automatic parse_faults();
+    string item;
+    int first = 0;
+    int at;
+    int number;
+
+    for (int i = 0; i <= fault_list.len(); i++) begin
+      if (i == fault_list.len() || fault_list[i] == ",") begin
+        item = fault_list.substr(first, i - 1);
+        first = i + 1;
+        if (item.len() == 0) continue;
+        at = find(item, "pred_ram_");
+        number = at >= 0 ? int'(item[at + 9]) - int'("0") : -1;
+        if (at >= 0 && number >= 0 && number < 4) begin
+          fault_bits[number] = 1'b1;
+          continue;
+        end
+        at = find(item, "ovl_ram_");
+        number = at >= 0 ? int'(item[at + 8]) - int'("0") : -1;
+        if (at >= 0 && number >= 0 && number < 6) begin
+          fault_bits[4 + number] = 1'b1;
+          continue;
+        end
+        fail($sformatf("+sram_fault item '%s' names no SRAM instance", item));
+      end
+    end
+    if (fault_bits != '0)
+      note($sformatf("SRAM faults in BIST run %0d, BIST_RESULT %03h expected there", fault_run, fault_bits));
+  endtask
+
+  // Wait for a granted run to end and check its result
+  task automatic check_bist_run(input string what);
+    logic [9:0] want;
+
+    bist_runs++;
+    want = bist_runs == fault_run ? fault_bits : '0;
+    wait_status(2, 1'b1, {"BIST_RUN in ", what});
+    wait_status(3, 1'b1, {"BIST_DONE in ", what});
+    apb_check(ADDR_STATUS, {27'd0, want != '0, 4'b1000}, 32'h1C, {"STATUS after ", what});
+    apb_check(ADDR_BIST_RESULT, {22'd0, want}, 32'hFFFF_FFFF, {"BIST_RESULT after ", what});
+    note($sformatf("BIST run %0d (%s) reports %03h", bist_runs, what, want));
+  endtask
+
   // Picture configuration
   int copies = 0;
 
@@ -637,8 +721,8 @@ module irec_tb;
     wait_core(300);
     if (expect_next != expect_count) fail("extra sample beats after the last picture");
     wait_status(0, 1'b0, "BUSY after the last picture");
-    note($sformatf("all pictures done: %0d beats taken, %0d samples checked, %0d fetch beats passed",
-                   beats_taken, samples_taken, fetch_beats));
+    note($sformatf("all pictures done: %0d beats taken, %0d samples checked, %0d fetch beats passed, %0d coef_ready probes",
+                   beats_taken, samples_taken, fetch_beats, ready_probes));
   endtask
 
   // Mean interval between macroblock starts
@@ -777,7 +861,33 @@ module irec_tb;
     if (link_stall_cycles < 100) fail("the stalls never filled the buffers up to the coefficient link");
   endtask
 
-  // Core reset in mid-picture
+  // Wait for a picture start to stall the link
+  task automatic wait_start(input int number);
+    int samples;
+
+    wait_taken(picture_beat[number]);
+    samples = expect_next;
+    wait_core(400);
+    if (highest_taken != picture_beat[number])
+      fail($sformatf("beats behind the start of picture %0d were taken without COMMIT", number));
+    if (expect_next != samples) fail($sformatf("samples left while picture %0d waited for COMMIT", number));
+  endtask
+
+  // Pulse the core reset between edges
+  task automatic pulse_core_reset(input string what);
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b0;
+    note({"core reset ", what});
+    wait_status(1, 1'b1, "CORE_RESET during the core reset");
+    apb_check(ADDR_STATUS, 32'h0000_0002, 32'h0000_001F, "STATUS during the core reset");
+    wait_core(10);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    wait_status(1, 1'b0, "CORE_RESET after release");
+  endtask
+
+  // Core reset in mid-picture and during configuration handshakes
   task automatic run_core_reset();
     logic [31:0] data;
     logic refused;
@@ -834,6 +944,53 @@ module irec_tb;
     note("beats of picture 0 discarded, picture 1 waits for COMMIT");
     apb_check(ADDR_WIDTH, 32'(picture_width[1]), 32'hFFFF_FFFF, "WIDTH written during the core reset");
     apb_check(ADDR_MODE, picture_mode[1], 32'hFFFF_FFFF, "MODE written during the core reset");
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_copy();
+    wait_samples(picture_sample[2]);
+
+    // Reset the core while its copy request waits for COMMIT
+    wait_start(2);
+    apb_check(ADDR_STATUS, 32'h1, 32'h1, "BUSY while a picture start waits");
+    pulse_core_reset("while the copy request of picture 2 waits for COMMIT");
+    apb_check(ADDR_CTRL, 32'h0, 32'h1, "COMMIT after a core reset without an acknowledge");
+    apb_check(ADDR_STATUS, {16'(copies), 16'd0}, 32'hFFFF_0000, "COPY_COUNT after a core reset without an acknowledge");
+    expect_next = picture_sample[3];
+    wait_start(3);
+    note("picture 2 dropped, picture 3 waits for COMMIT");
+
+    // Reset the core as the register file acknowledges
+    // The acknowledge rises with the end of the COMMIT write, and the core
+    // needs two edges of its own to see it, so the copy is never taken.
+    apb_write(ADDR_WIDTH, 32'(picture_width[3]));
+    apb_write(ADDR_MODE, picture_mode[3]);
+    fork
+      apb_write(ADDR_CTRL, 32'h1);
+      begin
+        @(posedge pclk iff (psel && penable && pready === 1'b1));
+        #1.0;
+        rst_core_n = 1'b0;
+      end
+    join
+    note("core reset as the copy of picture 3 is acknowledged");
+    apb_access(1'b1, ADDR_WIDTH, 32'(picture_width[4]), data, refused, waits);
+    if (refused !== 1'b0 || waits == 0)
+      fail($sformatf("WIDTH write during the acknowledge: pslverr %b after %0d wait states, it should be held",
+                     refused, waits));
+    note($sformatf("WIDTH write held for %0d wait states until the handshake ended", waits));
+    wait_core(20);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    wait_status(1, 1'b0, "CORE_RESET after release");
+
+    // The copy counts as taken, and the held write applies to the next picture
+    copies++;
+    apb_check(ADDR_CTRL, 32'h0, 32'h1, "COMMIT after a core reset during the acknowledge");
+    apb_check(ADDR_STATUS, {16'(copies), 16'd0}, 32'hFFFF_0000, "COPY_COUNT after a core reset during the acknowledge");
+    apb_check(ADDR_WIDTH, 32'(picture_width[4]), 32'hFFFF_FFFF, "WIDTH held through the acknowledge");
+    expect_next = picture_sample[4];
+    wait_start(4);
+    note("picture 3 dropped, picture 4 waits for COMMIT");
+    apb_write(ADDR_MODE, picture_mode[4]);
     apb_write(ADDR_CTRL, 32'h1);
     wait_copy();
     finish_pictures();
@@ -1024,6 +1181,26 @@ module irec_tb;
     wait_status(1, 1'b0, "CORE_RESET after release");
     note("BIST start refused at once during a core reset");
 
+    // Refuse a request that a core reset meets while it waits
+    // The reset falls just after the edge that raises the request, so the
+    // transfer was decoded with CORE_RESET at 0 and the core never answers.
+    fork
+      bist_request(refused, waits);
+      begin
+        @(posedge pclk iff (psel && !penable));
+        #2.0;
+        rst_core_n = 1'b0;
+      end
+    join
+    if (refused !== 1'b1 || waits == 0)
+      fail($sformatf("BIST start met by a core reset: pslverr %b after %0d wait states", refused, waits));
+    wait_core(10);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    wait_status(1, 1'b0, "CORE_RESET after release");
+    apb_check(ADDR_STATUS, 32'h0, 32'h1C, "STATUS after a refused BIST start");
+    note($sformatf("BIST start refused after %0d wait states by a core reset", waits));
+
     // Run the BIST with a picture start offered meanwhile
     configure(2);
     wait_core(50);
@@ -1033,14 +1210,23 @@ module irec_tb;
     bist_guard = 2400;
     stim_limit = picture_beat[3];
     note($sformatf("BIST granted after %0d wait states", waits));
-    wait_status(2, 1'b1, "BIST_RUN after the grant");
-    wait_status(3, 1'b1, "BIST_DONE");
-    apb_check(ADDR_STATUS, 32'h8, 32'h1C, "STATUS after the BIST");
-    apb_check(ADDR_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT");
+    check_bist_run("the run with a picture start offered");
     if (highest_taken >= picture_beat[2] && bist_guard > 0) fail("a beat was taken while the BIST ran");
-    note($sformatf("BIST passed within %0d cycles of the grant", cycle - granted_at));
+    note($sformatf("BIST done within %0d cycles of the grant", cycle - granted_at));
     wait_copy();
     wait_samples(picture_sample[3]);
+    wait_status(0, 1'b0, "BUSY after picture 2");
+
+    // Run twice more on an idle core
+    // The fail flags are sticky, so each run must start by clearing them.
+    for (int run = 0; run < 2; run++) begin
+      bist_request(refused, waits);
+      if (refused !== 1'b0) fail("BIST start refused while the core is idle");
+      bist_guard = 2400;
+      check_bist_run("a run on an idle core");
+    end
+    if (fault_bits != '0 && bist_runs <= fault_run)
+      fail($sformatf("no clean BIST run followed the fault run %0d", fault_run));
 
     // Race a BIST start against a picture start
     for (int number = 3; number < picture_count; number++) begin
@@ -1057,9 +1243,7 @@ module irec_tb;
         if (highest_taken >= picture_beat[number]) fail("BIST granted although the picture start was taken");
         bist_guard = 2400;
         note($sformatf("race %0d: BIST granted ahead of the picture start", number - 2));
-        wait_status(3, 1'b1, "BIST_DONE after the race");
-        apb_check(ADDR_STATUS, 32'h8, 32'h1C, "STATUS after the raced BIST");
-        apb_check(ADDR_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after the race");
+        check_bist_run("the raced run");
       end else begin
         note($sformatf("race %0d: BIST refused, picture kept", number - 2));
       end
@@ -1101,9 +1285,12 @@ module irec_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("transform_points=%d", transform_points));
+    void'($value$plusargs("sram_fault=%s", fault_list));
+    void'($value$plusargs("sram_fault_run=%d", fault_run));
     void'($urandom(seed));
     procedural = test_name == "power_virus";
     load_case();
+    parse_faults();
 
     // Reset both domains
     #1.0;

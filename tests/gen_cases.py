@@ -264,8 +264,13 @@ def stalls(rng):
             mixed_picture(rng, 64, 3, inter_share=0.5, large=True)], True
 
 
+# Pictures 2 and 3 are cut off by core resets during their configuration
+# handshakes. Picture 4 is narrower than picture 3 and smooths horizontal
+# edges, so it shows whether the settings written meanwhile were applied.
 def core_reset(rng):
-    return [mixed_picture(rng, 64, 3), mixed_picture(rng, 48, 2)], True
+    return [mixed_picture(rng, 64, 3), mixed_picture(rng, 48, 2),
+            mixed_picture(rng, 32, 1), mixed_picture(rng, 48, 1),
+            mixed_picture(rng, 32, 2, hsmooth=1)], True
 
 
 def apb_reset(rng):
