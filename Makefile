@@ -1,0 +1,37 @@
+# IREC build and sign-off
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/irec.toml
+JOBS ?= 8
+
+.PHONY: all test bench-check mutants model cases flow place early check-floorplan check-floorplan-bad ci signoff clean
+
+all: test
+
+# Run the model's own checks
+model:
+	python3 model/test_model.py
+
+# Regenerate the bench vectors from the model
+cases:
+	python3 tests/gen_cases.py
+
+# Run the bench on the RTL, then the mutants
+test: model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+include flow/stages.mk
+
+# Judge constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb -j $(JOBS) --out build/signoff/early
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: place
+	python3 scripts/check_floorplan.py build/flow/3_place.odb
+
+ci: test place early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,77 @@
+# IREC scan shift constraints
+
+# Clocks
+# The tester runs every clock at 25 MHz in both test modes
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 1.2 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Open every clock gate and take the resets from their ports
+set_case_analysis 1 [get_ports test_mode]
+# Select the scan input of every scan flop
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# clk_core: functional ports
+set core_outside [at_mean_arrival clk_core]
+set core_inputs [get_ports {rst_core_n coef_valid coef_data[*] coef_slots[*] coef_block[*] coef_block_end coef_mb_start coef_header[*] smp_ready fetch_w_valid fetch_w_tag[*] fetch_w_data[*] fetch_e_credit}]
+set core_outputs [get_ports {coef_ready smp_valid smp_data[*] smp_tag[*] fetch_e_valid fetch_e_tag[*] fetch_e_data[*] fetch_w_credit}]
+set_input_delay {*}$core_outside -max 12.0 $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max 12.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# clk_core: scan chains 0 to 14
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max 12.0 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 12.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# pclk: APB
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {presetn psel penable pwrite paddr[*] pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay {*}$apb_outside -max 12.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max 12.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# pclk: scan chain 15
+set_input_delay {*}$apb_outside -max 12.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max 12.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
+
+# Clock crossings
+# Every crossing passes a synchronizer or is held by a synchronized handshake,
+# so bound its delay and drop the hold check, which the unequal trees would
+# otherwise turn into delay cells. Only register-to-register paths are covered:
+# the reset ports keep their tester budget.
+set core_registers [all_registers -clock clk_core]
+set apb_registers [all_registers -clock pclk]
+set_max_delay 7.5 -ignore_clock_latency -from $core_registers -to $apb_registers
+set_false_path -hold -from $core_registers -to $apb_registers
+set_max_delay 7.5 -ignore_clock_latency -from $apb_registers -to $core_registers
+set_false_path -hold -from $apb_registers -to $core_registers

@@ -1,0 +1,98 @@
+# IREC stage setup
+
+set flow_dir [file normalize [file dirname [info script]]]
+set project_root [file dirname $flow_dir]
+set build_dir $::env(FLOW_BUILD)
+set sdc_dir $project_root/constraints
+source $flow_dir/settings.tcl
+
+# Read the database and both corners, then one mode's constraints
+proc load_stage {odb {mode func}} {
+  global corner_libs build_dir sdc_dir platform_dir signal_layers clock_layers dont_use_cells
+  puts "load_stage: $odb"
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build_dir/$odb
+  set_dont_use $dont_use_cells
+  read_constraints $sdc_dir/irec_$mode.sdc
+  source $platform_dir/setRC.tcl
+  if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  }
+}
+
+# Read an SDC and stop on any object that it names but does not find
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "read_sdc $sdc: $message"
+  }
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matched no|match no)} $text]
+  if {$unmatched} {
+    error "$sdc names $unmatched object(s) that the design lacks"
+  }
+  puts "read_constraints: $sdc matched every object"
+}
+
+# Stop on an unconstrained endpoint or any other setup problem
+# Scan inputs stay open until the chains are stitched, so an open SCD or
+# SCE pin is no endpoint yet and is left out.
+proc check_constraints {stage} {
+  global build_dir
+  set report $build_dir/reports/${stage}_check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set open_scan_pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin {SCD SCE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        dict set open_scan_pins [string map {\\ ""} [$inst getName]]/$pin 1
+      }
+    }
+  }
+  set problems {}
+  foreach line [split [read [set channel [open $report]]][close $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
+    if {![dict exists $open_scan_pins $name]} {
+      lappend problems $line
+    }
+  }
+  puts "check_constraints: [dict size $open_scan_pins] open scan pins left out, report $report"
+  if {[llength $problems]} {
+    puts [join $problems \n]
+    error "check_setup found [llength $problems] problem(s) at $stage, see $report"
+  }
+}
+
+# Report one mode's timing: setup at the slow corner, hold at the fast one
+proc report_mode_timing {mode} {
+  global build_dir
+  set prefix $build_dir/reports/place_$mode
+  estimate_parasitics -placement
+  report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3 > ${prefix}_setup_worst.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > ${prefix}_setup_top20.rpt
+  report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 3 > ${prefix}_hold_worst.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end > ${prefix}_hold_top20.rpt
+  set summary [open ${prefix}_summary.rpt w]
+  foreach {label scene side} {setup_slow slow max hold_fast fast min hold_slow slow min} {
+    set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+    puts $summary [format "%s_wns_ns %.3f\n%s_tns_ns %.3f" $label $wns $label $tns]
+    puts [format "report_mode_timing: %s %s WNS %.3f ns, TNS %.3f ns" $mode $label $wns $tns]
+  }
+  close $summary
+}
+
+# Save the stage's database
+proc save_stage {odb} {
+  global build_dir
+  write_db $build_dir/$odb
+  puts "save_stage: $build_dir/$odb"
+}

@@ -1,0 +1,65 @@
+# IREC flow settings
+
+# Libraries
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# Floorplan: core size and outline
+set core_utilization 0.54
+set core_aspect 2.0
+
+# Floorplan: macro columns, listed from the south edge up
+set column_edge_offset 120.0
+set column_orients {MX R0 MX R0 MX}
+set column_gaps {0.0 100.0 0.0 100.0 0.0}
+set west_column {u_pred_ram_0 u_pred_ram_1 u_pred_ram_2 u_pred_ram_3 u_ovl_ram_5}
+set east_column {u_ovl_ram_0 u_ovl_ram_1 u_ovl_ram_2 u_ovl_ram_3 u_ovl_ram_4}
+set macro_halo 10.0
+
+# Floorplan: pins by edge
+set west_pins {coef_* fetch_w_*}
+set east_pins {smp_* fetch_e_*}
+set south_pins {psel penable pwrite paddr* pwdata* prdata* pready pslverr pclk presetn test_mode scan_en scan_in* scan_out*}
+set centre_pins {clk_core rst_core_n}
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# Floorplan: routing layers
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set supply_top_layer TopMetal1
+
+# Power grid
+# A 5 um TopMetal1 strap (0.021 ohm/sq) fed from the north edge and loaded
+# evenly over 1.6 mm drops R * I * L / 2w, about 10 mV at 3 mA a strap, so a
+# pair every 100 um keeps the straps to half of the 19.2 mV budget.
+set rail_width 0.44
+set strap_width 5.0
+set strap_spacing 5.0
+set strap_pitch_target 100.0
+set logic_mesh_width 1.0
+set logic_mesh_rows 14
+set macro_mesh_width 2.0
+set macro_mesh_pitch 12.0
+set supply_pin_fractions {0.1 0.3 0.5 0.7 0.9}
+set supply_pin_length 10.0
+
+# Scan: mux-D replacement now, chains stitched later
+set scan_chains 24
+set scan_chains_by_clock {clk_core 23 pclk 1}
+set scan_max_length 1000
+set scan_clock_mixing no_mix
+
+# Placement
+set place_density 0.62
+set timing_driven 1
+set channel_wrapper_rows 8
+set fetch_stage_columns 4
+
+# Placement: density bounds by region
+set density_bounds [dict create band 0.80 corridor 0.80 channel 0.50 lane 0.30]

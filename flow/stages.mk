@@ -1,0 +1,53 @@
+# IREC implementation stages
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+IREC_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(IREC_ROOT)/build/flow
+FLOW_RTL ?= $(sort $(wildcard $(IREC_ROOT)/rtl/*.sv))
+export FLOW_BUILD
+export TMPDIR = /tmp
+
+FLOW_STAGE = $(IREC_ROOT)/flow/stage.sh
+FLOW_OPENROAD = openroad -no_init -exit -threads 4
+FLOW_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(IREC_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/orfs VERILOG_FILES='$(FLOW_RTL)' NUM_CORES=4
+FLOW_ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/irec/base
+FLOW_ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/irec/base
+FLOW_SHARED = $(IREC_ROOT)/flow/common.tcl $(IREC_ROOT)/flow/settings.tcl \
+  $(IREC_ROOT)/constraints/irec_func.sdc /opt/signoff/sdc.tcl
+
+.PHONY: synth floorplan pdn place check-floorplan-bad
+
+# Synthesis in ORFS, started clean whenever an input changed
+synth:
+	$(FLOW_STAGE) synth $(FLOW_BUILD)/1_synth.odb \
+	  "$(FLOW_RTL) $(IREC_ROOT)/flow/config.mk $(IREC_ROOT)/constraints/irec_func.sdc" \
+	  "$(FLOW_ORFS) clean_synth synth && \
+	   cp $(FLOW_ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/1_synth.odb && \
+	   cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v && \
+	   cp $(FLOW_ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt"
+
+# Own OpenROAD stages, each from the previous database
+floorplan: synth
+	$(FLOW_STAGE) floorplan $(FLOW_BUILD)/2_floorplan.odb \
+	  "$(FLOW_BUILD)/1_synth.odb $(IREC_ROOT)/flow/floorplan.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/floorplan.tcl"
+
+pdn: floorplan
+	$(FLOW_STAGE) pdn $(FLOW_BUILD)/2_pdn.odb \
+	  "$(FLOW_BUILD)/2_floorplan.odb $(IREC_ROOT)/flow/pdn.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/pdn.tcl"
+
+place: pdn
+	$(FLOW_STAGE) place $(FLOW_BUILD)/3_place.odb \
+	  "$(FLOW_BUILD)/2_pdn.odb $(IREC_ROOT)/flow/place.tcl $(IREC_ROOT)/flow/timing.tcl \
+	   $(IREC_ROOT)/flow/picture.py $(IREC_ROOT)/constraints/irec_shift.sdc \
+	   $(IREC_ROOT)/constraints/irec_capture.sdc $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/place.tcl && \
+	   FLOW_MODE=shift $(FLOW_OPENROAD) $(IREC_ROOT)/flow/timing.tcl && \
+	   FLOW_MODE=capture $(FLOW_OPENROAD) $(IREC_ROOT)/flow/timing.tcl && \
+	   klayout -zz -r $(IREC_ROOT)/flow/picture.py -rd build=$(FLOW_BUILD)"
+
+# Show the floorplan check failing on a copy of the design with one macro moved
+check-floorplan-bad: place
+	python3 $(IREC_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --fault move_macro
