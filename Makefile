@@ -2,6 +2,9 @@
 
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/irec.toml
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 JOBS ?= 8
 
 .PHONY: all test bench-check mutants model cases flow place early check-floorplan check-floorplan-bad ci signoff clean

@@ -14,15 +14,60 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-LAYOUT_PICTURE
+![Placement of run P3](runs/p3_place.png)
+
+Placement of run P3: the logic band along the north edge, the two macro
+columns in the south with their channels, and the centre corridor. Warmer
+colours are denser.
 
 ## Status
 
-STATUS_TEXT
+The RTL, the reference model and the testbench are complete, and the flow
+runs through placement on the planned floorplan. The design is not signed off:
+clock tree, routing, GDS and the full `signoff` run are the next work. RTL
+freeze has not been declared.
+
+Closed:
+
+* every bench run passes on the RTL under `signoff run --only
+  lock,design,bench`, and the power virus gives `bench_mb_cycles` of 192;
+* the mutant check passes its bars (28 of 30 over all modules, 19 of 20 in
+  control logic);
+* placed setup timing in `func` at the slow corner is within 5% of the period
+  (run P3);
+* `signoff run --early` on the placed database passes lock, sdc, constrained
+  and exceptions.
+
+Open:
+
+* the design is 2.4 to 3 times the planned 31,000 cells (see
+  `runs/sizing.rst`), so the core is 3,264 x 1,632 um instead of the planned
+  2,460 x 1,230 um, and the synthesized netlist holds about 94,000 logic cells
+  against the sign-off ceiling of 93,000;
+* hold at the SRAM data inputs misses by up to 0.30 ns at the fast corner with
+  ideal clocks, which the planned early macro clocks must recover;
+* the scan chains are replaced but not stitched, and 23 chains on `clk_core`
+  leave 994 flops a chain against the limit of 1,000;
+* the scan orders are the project's own rule-defined orders, not the tables of
+  SMPTE 421M;
+* clock tree, routing, IR drop, DRC, LVS and gate-level BIST have not been
+  run.
 
 ## Targets and results
 
-RESULTS_TABLE
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, c396c5d |
+| Bench runs | all pass | 12 of 12 | bench, c396c5d |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 5535687 |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.120 ns (TNS -0.297 ns) | P3, 5535687 |
+| Placed setup, `shift` and `capture` | met | +5.159 ns | P3, 5535687 |
+| Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
+| Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.6% | P3, 5535687 |
+| Cells | about 31,000 planned | 75,075 (plain Yosys), 94,094 logic cells (ORFS) | sizing, P3 |
+| Clock insertion delay | at most 3.0 ns | not built yet | |
+| Static IR drop | at most 1.6% at power-virus power | not run yet | |
+| Hold, fast corner | met | -0.298 ns at SRAM inputs, ideal clocks | P3, 5535687 |
 
 ## Using the repository
 
