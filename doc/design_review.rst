@@ -68,7 +68,7 @@ First review
      - T-shaped logic region: the transform moves into the corridor; the flow
        reports the density of each region.
      - placement run with the per-region density report
-     - band 59.9%, corridor 58.5% after placement (run P2)
+     - band 60.0%, corridor 58.6% after placement (run P3)
    * - R7
      - A width change written during the last row's flush cuts the flush
        short or wraps the new picture's first row.

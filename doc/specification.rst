@@ -446,9 +446,12 @@ Clocks, resets and test
 sg13g2_buf_16 at about 500 um spacing north to the centre of the logic band,
 with branches east and west along the band. The macro channels and the
 macros branch from the base of the trunk at each channel's mouth. Repeated
-clock wire costs about 0.5 ns/mm at the slow corner, and the farthest
-registers are about 2.3 mm from the pin, so the insertion delay is planned at
-2.6 ns against the limit of 3.0 ns. The macros' clocks arrive about 0.5 ns
+clock wire costs about 0.5 ns/mm at the slow corner. On the planned core the
+farthest registers were about 2.3 mm from the pin, which gave a planned
+insertion delay of 2.6 ns against the limit of 3.0 ns. On the core of 3,264 x
+1,632 um they lie about 3.1 mm away (1.6 mm north, 1.5 mm along the band), so
+about 1.55 ns of wire and 1.2 ns of gates and clustering leave little margin
+under 3.0 ns. The macros' clocks arrive about 0.5 ns
 before their port registers, which pays for the macro's data-input hold (0.5
 to 1.05 ns at the slow corner) and adds margin to the read path.
 
@@ -497,8 +500,13 @@ Floorplan
 
 The core area is the sum of the ten macros (931,805 um2) and the synthesized
 standard-cell area, divided by 0.54, in a 2:1 rectangle with the long side
-east-west. The first synthesis fixes the figure; the floorplan script derives
-it from the synthesized area.
+east-west. The floorplan script derives it from the synthesized area. With the
+synthesis of commit 5535687 (1,943,750 um2 of cells once the mapper's buffers
+are removed, tie cells included), that is 5.33 mm2, a core of 3,264 x 1,632
+um. The plan's estimate of 700,000 um2 of cells gave 2,460 x 1,230 um. The
+macro columns take the southern 794 um, so the logic band is 838 um deep and
+the centre corridor 1,215 um wide. After placement, band and corridor each run
+at 59 to 60% (run P3).
 
 .. list-table::
    :header-rows: 1

@@ -60,4 +60,4 @@ Fixes
   pass (commit 586f612).
 
 The hold misses at the SRAM inputs are left to the clock tree, which clocks
-the macros early (design review R14). Placement picture: ``p1_place.png``.
+the macros early (design review R14). The placement picture is committed beside this record.

@@ -50,5 +50,4 @@ The transform loaded its output register with ``res_ready``, which the
 smoother computes through about 5.5 ns of logic, and fanned that enable out
 through a buf_8 tree. Commit 5535687 ends the transform in a two-entry queue
 whose load is decided from registers, adds a third column-pass stage, and
-compares the rescale steps from registered operands. Placement picture:
-``p2_place.png``.
+compares the rescale steps from registered operands. The placement picture is committed beside this record.

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run takes the RTL of the commit named, through ORFS synthesis and the
+project's floorplan, power-grid and placement stages. Timing is at the slow
+corner (setup) and fast corner (hold) with ideal clocks, placement
+parasitics, OCV derates and uncertainty, scan flops in and chains not yet
+stitched. No run has reached the clock tree, so overflow and DRC counts do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - ``func`` WNS (ns)
+     - ``func`` TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record title
+   * - P1
+     - 470c9fc
+     - placement
+     - -2.539
+     - -294.9
+     - -0.715
+     - not routed
+     - not routed
+     - 2,315,706
+     - P1: first placement on the planned floorplan
+   * - P2
+     - 586f612
+     - placement
+     - -0.544
+     - -45.8
+     - -0.714 (slow)
+     - not routed
+     - not routed
+     - 2,353,705
+     - P2: placement after the first round of RTL timing fixes
+   * - P3
+     - 5535687
+     - placement
+     - -0.120
+     - -0.297
+     - -0.298 (fast)
+     - not routed
+     - not routed
+     - 2,371,575
+     - P3: placement within the target
+   * - P4
+     - 5535687
+     - placement
+     - -2.233
+     - -44.1
+     - -0.298 (fast)
+     - not routed
+     - not routed
+     - 2,355,024
+     - P4: the default ABC script, to cut the cell count (rejected)
+
+The cell counts of the first synthesis are in the record Sizing of the first
+synthesis.

@@ -40,8 +40,8 @@ Closed:
 
 Open:
 
-* the design is 2.4 to 3 times the planned 31,000 cells (see
-  `runs/sizing.rst`), so the core is 3,264 x 1,632 um instead of the planned
+* the design is 2.4 to 3 times the planned 31,000 cells (run record Sizing of
+  the first synthesis), so the core is 3,264 x 1,632 um instead of the planned
   2,460 x 1,230 um, and the synthesized netlist holds about 94,000 logic cells
   against the sign-off ceiling of 93,000;
 * hold at the SRAM data inputs misses by up to 0.30 ns at the fast corner with
@@ -64,7 +64,7 @@ Open:
 | Placed setup, `shift` and `capture` | met | +5.159 ns | P3, 5535687 |
 | Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
 | Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.6% | P3, 5535687 |
-| Cells | about 31,000 planned | 75,075 (plain Yosys), 94,094 logic cells (ORFS) | sizing, P3 |
+| Cells | about 31,000 planned; sign-off ceiling 93,000 | 75,075 (plain Yosys); 94,084 logic cells in the ORFS netlist, open | sizing, 5535687 |
 | Clock insertion delay | at most 3.0 ns | not built yet | |
 | Static IR drop | at most 1.6% at power-virus power | not run yet | |
 | Hold, fast corner | met | -0.298 ns at SRAM inputs, ideal clocks | P3, 5535687 |
