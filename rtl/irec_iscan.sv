@@ -110,6 +110,7 @@ module irec_iscan (
   logic [11:0]           store_level0_q;
   logic [11:0]           store_level1_q;
   logic [1:0][1:0][7:0]  select_q;
+  logic [31:0]           select_next;
   logic                  release_q;
   logic                  release_buffer_q;
   logic [95:0]           row_q;
@@ -239,6 +240,17 @@ module irec_iscan (
   // Decode the row select a cycle ahead
   // Each select line reaches 96 level bits, so it comes straight from a register. The buffer is
   // freed only once its last row has left the mux, one enabled cycle after the release request.
+  // The decode is built flat, in the packed order of select_q, because Icarus takes no
+  // variable index into a nested packed array on the left of a nonblocking assignment.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int r = 0; r < 8; r++) begin
+        select_next[16 * b + r] = rd_buffer == 1'(b) && !rd_transpose && rd_row == 3'(r);
+        select_next[16 * b + 8 + r] = rd_buffer == 1'(b) && rd_transpose && rd_row == 3'(r);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_q <= '0;
@@ -247,12 +259,7 @@ module irec_iscan (
     end else if (rd_enable) begin
       release_q <= rd_release;
       release_buffer_q <= rd_buffer;
-      for (int b = 0; b < 2; b++) begin
-        for (int r = 0; r < 8; r++) begin
-          select_q[b][0][r] <= rd_buffer == 1'(b) && !rd_transpose && rd_row == 3'(r);
-          select_q[b][1][r] <= rd_buffer == 1'(b) && rd_transpose && rd_row == 3'(r);
-        end
-      end
+      select_q <= select_next;
     end
   end
 
