@@ -38,3 +38,28 @@ ci: test place early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Own checks, each shown failing on a bad input
+CHECK_BUILD ?= build/checks
+
+.PHONY: four-state four-state-bad fetch-stages fetch-stages-bad
+
+# Simulate the RTL in four states from power-up through both resets
+four-state:
+	python3 scripts/four_state_sim.py --work $(CHECK_BUILD)/four_state
+
+# Expect the X check to fail on a formatter whose smp_valid has no reset
+four-state-bad:
+	python3 scripts/four_state_sim.py --work $(CHECK_BUILD)/four_state --bad; \
+	  status=$$?; test $$status -eq 1 && echo "four-state-bad: the bad input failed, as expected"
+
+# Trace the fetch bus stages in the synthesized netlist
+fetch-stages: synth
+	python3 scripts/check_fetch_stages.py $(FLOW_BUILD)/1_synth.v --work $(CHECK_BUILD)/fetch_stages
+
+# Expect the stage check to fail on a third flop and on a reset stage
+fetch-stages-bad: synth
+	python3 scripts/check_fetch_stages.py $(FLOW_BUILD)/1_synth.v --work $(CHECK_BUILD)/fetch_stages --bad extra_flop; \
+	  status=$$?; test $$status -eq 1 && echo "fetch-stages-bad: the extra flop failed, as expected"
+	python3 scripts/check_fetch_stages.py $(FLOW_BUILD)/1_synth.v --work $(CHECK_BUILD)/fetch_stages --bad reset; \
+	  status=$$?; test $$status -eq 1 && echo "fetch-stages-bad: the reset stage failed, as expected"

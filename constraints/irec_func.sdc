@@ -63,8 +63,10 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 8.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Scan outputs
-# Scan outputs carry chain data only, which is timed in the shift mode
+# Scan ports
+# Scan inputs and outputs carry chain data only, which is timed in the shift
+# mode; with scan_en held low no scan input reaches a register here.
+set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Clock crossings
