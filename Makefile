@@ -34,7 +34,7 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py build/flow/3_place.odb
 
-ci: test place early check-floorplan check-floorplan-bad
+ci: test place early check-floorplan check-floorplan-bad four-state four-state-bad fetch-stages fetch-stages-bad
 
 clean:
 	rm -rf build/flow build/signoff

@@ -55,6 +55,13 @@ set scan_chains_by_clock {clk_core 23 pclk 1}
 set scan_max_length 1000
 set scan_clock_mixing no_mix
 
+# Scan: chain ports and stitching order
+# The test-mode SDCs put the pclk chain on port bit 15.
+set scan_ports_by_clock [dict create \
+  clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17 18 19 20 21 22 23} \
+  pclk {15}]
+set scan_column_width 20.0
+
 # Placement
 set place_density 0.62
 set timing_driven 1
@@ -63,3 +70,27 @@ set fetch_stage_columns 4
 
 # Placement: density bounds by region
 set density_bounds [dict create band 0.80 corridor 0.80 channel 0.50 lane 0.30]
+
+# Clock tree: trunk, macro branches and leaves
+# The kit's fanout limit of 8 binds clock nets too, so leaves cluster by 8.
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_spacing 500.0
+set clock_branch_cell sg13g2_buf_8
+set clock_root_cell sg13g2_buf_8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 300
+set macro_delay_cell sg13g2_dlygate4sd3_1
+
+# Clock tree: macro clock lead over the port registers
+# The SRAM's data-input hold is 0.5 to 1.05 ns at the slow corner.
+set macro_clock_lead 0.5
+set macro_clock_lead_tolerance 0.15
+
+# Repair after the tree
+set hold_margin 0.03
+set setup_margin 0.0
+
+# Global route: capacity left on each layer
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -51,3 +51,34 @@ place: pdn
 # Show the floorplan check failing on a copy of the design with one macro moved
 check-floorplan-bad: place
 	python3 $(IREC_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --fault move_macro
+
+.PHONY: scan scan-sim
+
+# Stitch the scan chains on the placed database
+scan: place
+	$(FLOW_STAGE) scan $(FLOW_BUILD)/3_scan.odb \
+	  "$(FLOW_BUILD)/3_place.odb $(IREC_ROOT)/flow/scan.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/scan.tcl"
+
+# Shift patterns through every chain of the stitched netlist
+scan-sim: scan
+	python3 $(IREC_ROOT)/scripts/scan_shift_sim.py $(FLOW_BUILD)/3_scan.v $(FLOW_BUILD)/reports/scan_chains.txt \
+	  --work $(FLOW_BUILD)/scan_sim
+
+.PHONY: cts groute clock-report
+
+# Clock tree from the placed design, then repair with the built tree's port budgets
+cts: place
+	$(FLOW_STAGE) cts $(FLOW_BUILD)/4_cts.odb \
+	  "$(FLOW_BUILD)/3_place.odb $(IREC_ROOT)/flow/cts.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/cts.tcl"
+
+# Global route with the congestion map
+groute: cts
+	$(FLOW_STAGE) groute $(FLOW_BUILD)/5_groute.odb \
+	  "$(FLOW_BUILD)/4_cts.odb $(IREC_ROOT)/flow/route.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/route.tcl"
+
+# Measure the tree: insertion delay, port register skew and macro lead
+clock-report: cts
+	python3 $(IREC_ROOT)/scripts/clock_report.py $(FLOW_BUILD)/4_cts.odb

@@ -1,0 +1,250 @@
+# IREC clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+
+# Take the macros' clock pins off the clock net
+# They are hung on their own branch from the trunk's base once the trunk stands.
+set macro_iterms {}
+set column_top 0
+foreach iterm [[$block findNet clk_core] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_iterms $iterm
+    set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+  }
+}
+foreach iterm $macro_iterms {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_iterms] macro clock pins set aside"
+
+# Find the buffer that now drives an instance pin
+# insert_buffer appends a number to the names it is given.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "driver_of: [[$iterm getInst] getName] has no driving cell"
+}
+
+# Build the trunk from the clock pin north to the centre of the band
+set pin_box [[$block findBTerm clk_core] getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set trunk_base [expr {[$pin_box yMax] / double($dbu) + 10.0}]
+set trunk_top [expr {($column_top + $halo + [$core yMax]) / 2.0 / $dbu}]
+set segments [expr {int(ceil(($trunk_top - $trunk_base) / $clock_trunk_spacing))}]
+set sink [lindex [[$block findNet clk_core] getITerms] 0]
+set net_name clk_core
+set trunk {}
+for {set index 0} {$index <= $segments} {incr index} {
+  set y [expr {$trunk_base + $index * ($trunk_top - $trunk_base) / $segments}]
+  insert_buffer -buffer_cell $clock_trunk_cell -net $net_name -location [list $trunk_x $y] \
+    -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+  lappend trunk [driver_of $sink]
+  set net_name [[$sink getNet] getName]
+  puts [format "cts: trunk buffer %s at (%.1f, %.1f)" [[lindex $trunk end] getName] $trunk_x $y]
+}
+set tap_net $net_name
+
+# Hang the macros on the trunk's base, one feeder a column
+# Each feeder stands at the column's corridor edge and each leaf in the
+# channel or band row that the macros' pins face, so every leaf wire is short.
+set base_net [[[lindex $trunk 0] findITerm X] getNet]
+foreach iterm $macro_iterms {
+  $iterm connect $base_net
+}
+set corridor_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set groups [dict create]
+foreach iterm $macro_iterms {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set side [expr {[$box xMax] < $corridor_middle ? "west" : "east"}]
+  set pin_y [lindex [$iterm getAvgXY] 2]
+  set facing [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? -1 : 1}]
+  dict lappend groups $side [list [$inst getName]/[[$iterm getMTerm] getName] {*}[lrange [$iterm getAvgXY] 1 2] $facing [$box xMin] [$box xMax] $iterm]
+}
+set leaves {}
+dict for {side entries} $groups {
+  set ys [lsort -real -unique [lmap entry $entries {lindex $entry 2}]]
+  set edge [expr {$side eq "west" ? [lindex [lindex $entries 0] 5] + $halo + 5 * $dbu : [lindex [lindex $entries 0] 4] - $halo - 5 * $dbu}]
+  set feeder_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  insert_buffer -buffer_cell $clock_trunk_cell -net [$base_net getName] -load_pins [get_pins [lmap entry $entries {lindex $entry 0}]] \
+    -location [list [expr {$edge / double($dbu)}] [expr {$feeder_y / double($dbu)}]] \
+    -buffer_name clock_macro_$side -net_name clock_macro_$side
+  set feeder_net [[[driver_of [lindex [lindex $entries 0] 6]] findITerm X] getNet]
+
+  # Pair the macros across each channel, the top one alone
+  set clusters {}
+  foreach entry [lsort -real -index 2 $entries] {
+    set last [lindex $clusters end]
+    if {[llength $last] && [lindex $entry 2] - [lindex [lindex $last end] 2] < 110 * $dbu} {
+      lset clusters end [concat $last [list $entry]]
+    } else {
+      lappend clusters [list $entry]
+    }
+  }
+  set number 0
+  foreach cluster $clusters {
+    set ys [lmap entry $cluster {lindex $entry 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    if {[llength [lsort -unique $ys]] == 1} {
+      set y [expr {$y + [lindex [lindex $cluster 0] 3] * ($halo + 5 * $dbu)}]
+    }
+    set x [lindex [lindex $cluster 0] 1]
+    insert_buffer -buffer_cell $clock_branch_cell -net [$feeder_net getName] -load_pins [get_pins [lmap entry $cluster {lindex $entry 0}]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_macro_${side}_$number -net_name clock_macro_${side}_$number
+    set leaf [driver_of [lindex [lindex $cluster 0] 6]]
+    lappend leaves [list $leaf [lsort -unique [lmap entry $cluster {lindex [split [lindex $entry 0] /] 0}]] $x $y]
+    incr number
+    puts [format "cts: leaf %s at (%.1f, %.1f) for %s" [$leaf getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [join [lsort -unique [lmap entry $cluster {lindex $entry 0}]] " "]]
+  }
+}
+
+# Build the tree below the tap, the clock gates and pclk
+# Every gated net is listed, since the builder only buffers listed nets once
+# a root is given. It cannot find escaped names, so the gated nets are renamed,
+# and it skips a net driven by a cell from its own list, so the trunk cell is
+# kept out of that list.
+set clock_nets [list $tap_net pclk]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    set net [$gated getNet]
+    $net rename clock_gated_[llength $clock_nets]
+    lappend clock_nets [$net getName]
+  }
+}
+puts "cts: building [llength $clock_nets] clock nets"
+clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_cell -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
+report_cts -out_file $build_dir/reports/cts_tree.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find a macro's port registers, directly or behind two gates
+proc port_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set outward [$iterm isOutputSignal]
+    set nets [list [$iterm getNet]]
+    for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst eq $macro || [$other isOutputSignal] == $outward} continue
+          if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend found $inst
+            continue
+          }
+          foreach pin [$inst getITerms] {
+            if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin isOutputSignal] == $outward} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Measure the macros' lead over their port registers at the slow corner
+proc macro_leads {leaves} {
+  global block
+  set latency {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners slow]
+  }
+  set leads {}
+  foreach leaf $leaves {
+    lassign $leaf buffer wrappers
+    set macro_times {}
+    set register_times {}
+    foreach wrapper $wrappers {
+      set macro [$block findInst $wrapper/u_macro]
+      foreach register [port_registers $macro] {
+        if {[dict exists $latency [$register getName]]} {
+          lappend register_times [dict get $latency [$register getName]]
+        }
+      }
+      lappend macro_times [dict get $latency [$macro getName]]
+    }
+    set lead [expr {([tcl::mathop::+ {*}$register_times] / [llength $register_times] - [tcl::mathop::+ {*}$macro_times] / [llength $macro_times]) * 1e9}]
+    lappend leads $buffer $lead
+    puts [format "cts: %s leads its %d port registers by %.3f ns" [$buffer getName] [llength $register_times] $lead]
+  }
+  return $leads
+}
+
+# Delay each macro leaf until its lead is near the plan
+# The cells go ahead of the leaf buffer, so the macro pins keep a sharp edge.
+# They are made in the database, since insert_buffer renames what it makes.
+for {set round 1} {$round <= 6} {incr round} {
+  set added 0
+  foreach {leaf lead} [macro_leads $leaves] {
+    if {$lead < $macro_clock_lead + $macro_clock_lead_tolerance} continue
+    set pin [$leaf findITerm A]
+    set feeder [$pin getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $macro_delay_cell] [$leaf getName]_delay_$round]
+    set net [odb::dbNet_create $block [$leaf getName]_delay_$round]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    [$delay findITerm A] connect $feeder
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$leaf getLocation]
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  puts "cts: round $round added $added macro clock delay cells"
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
+# Legalize the tree before timing it
+detailed_placement
+estimate_parasitics -placement
+
+# Take the port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_dir/irec_func.sdc
+check_constraints cts
+
+# Repair setup, then hold at both corners with a small margin
+set before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
+# Legalize and save
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage 4_cts.odb
+
+# Report functional timing after the tree
+estimate_parasitics -placement
+set prefix $build_dir/reports/cts_func
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3 > ${prefix}_setup_worst.rpt
+report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 3 > ${prefix}_hold_worst.rpt
+report_checks -path_delay min -scenes slow -fields {fanout capacitance slew} -digits 3 > ${prefix}_hold_slow_worst.rpt
+set summary [open ${prefix}_summary.rpt w]
+foreach {label scene side} {setup_slow slow max setup_fast fast max hold_slow slow min hold_fast fast min} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+  puts $summary [format "%s_wns_ns %.3f\n%s_tns_ns %.3f" $label $wns $label $tns]
+  puts [format "cts: func %s WNS %.3f ns, TNS %.3f ns" $label $wns $tns]
+}
+close $summary

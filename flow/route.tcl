@@ -1,0 +1,96 @@
+# IREC global route
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 4_cts.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Leave capacity on the lower layers
+# Crowded Metal2 slows detailed routing most, so it keeps the largest share.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and save
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -allow_congestion -verbose
+save_stage 5_groute.odb
+
+# Dump the congestion map in bins
+gui::dump_heatmap Routing $build_dir/reports/groute_congestion.csv
+puts "route: congestion map $build_dir/reports/groute_congestion.csv"
+
+# Outline the channel mouths and the other regions
+set macro_boxes {}
+set column_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set column_top [expr {max($column_top, [$box yMax])}]
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set mouth [expr {round(60 * $dbu)}]
+set west_left [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set west_right [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 2}]]
+set east_left [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 0}]]
+set east_right [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+set regions [list \
+  band [list [$core xMin] [expr {$column_top + $halo}] [$core xMax] [$core yMax]] \
+  corridor [list [expr {$west_right + $halo}] [$core yMin] [expr {$east_left - $halo}] [expr {$column_top + $halo}]] \
+  west_lane [list [$core xMin] [$core yMin] [expr {$west_left - $halo}] [expr {$column_top + $halo}]] \
+  east_lane [list [expr {$east_right + $halo}] [$core yMin] [$core xMax] [expr {$column_top + $halo}]]]
+set index 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] || [$box xMin] <= [$core xMin] || [$box xMax] >= [$core xMax]} continue
+  incr index
+  lappend regions channel_$index [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    channel_${index}_west_mouth [list [expr {[$box xMin] - $mouth}] [$box yMin] [expr {[$box xMin] + $mouth}] [$box yMax]] \
+    channel_${index}_east_mouth [list [expr {[$box xMax] - $mouth}] [$box yMin] [expr {[$box xMax] + $mouth}] [$box yMax]]
+}
+
+# Sum the map's bins in each region
+set bins {}
+set map [open $build_dir/reports/groute_congestion.csv]
+gets $map
+while {[gets $map line] >= 0} {
+  lassign [split $line ,] x1 y1 x2 y2 value
+  lappend bins [list [expr {round(($x1 + $x2) / 2 * $dbu)}] [expr {round(($y1 + $y2) / 2 * $dbu)}] $value]
+}
+close $map
+set report [open $build_dir/reports/groute_regions.rpt w]
+puts $report [format "%-24s %6s %10s %10s %10s" region bins mean_pct max_pct over_100]
+foreach {name rect} $regions {
+  lassign $rect x1 y1 x2 y2
+  set values {}
+  foreach bin $bins {
+    lassign $bin x y value
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} continue
+  set over [llength [lmap value $values {expr {$value > 100 ? 1 : [continue]}}]]
+  set line [format "%-24s %6d %10.1f %10.1f %10d" $name [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] $over]
+  puts $report $line
+  puts "route: $line"
+}
+close $report
+
+# Report timing on the routed parasitics
+estimate_parasitics -global_routing
+set prefix $build_dir/reports/groute_func
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3 > ${prefix}_setup_worst.rpt
+report_checks -path_delay min -scenes fast -fields {fanout capacitance slew} -digits 3 > ${prefix}_hold_worst.rpt
+set summary [open ${prefix}_summary.rpt w]
+foreach {label scene side} {setup_slow slow max setup_fast fast max hold_slow slow min hold_fast fast min} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+  puts $summary [format "%s_wns_ns %.3f\n%s_tns_ns %.3f" $label $wns $label $tns]
+  puts [format "route: func %s WNS %.3f ns, TNS %.3f ns" $label $wns $tns]
+}
+close $summary

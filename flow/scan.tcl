@@ -1,0 +1,174 @@
+# IREC scan stitching
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Collect each clock's scan flops in a serpentine of columns
+# Gated branches belong to their master clock, so all_registers puts every
+# flop behind a clock gate on clk_core.
+set column_width [expr {round($scan_column_width * $dbu)}]
+set flops_by_clock [dict create]
+set clock_of [dict create]
+dict for {clock chain_count} $scan_chains_by_clock {
+  set entries {}
+  foreach register [all_registers -edge_triggered -clock $clock] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      error "scan: $name is no scan flop"
+    }
+    if {[dict exists $clock_of $name]} {
+      error "scan: $name is on both [dict get $clock_of $name] and $clock"
+    }
+    dict set clock_of $name $clock
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {$x / $column_width}]
+    lappend entries [list $inst $column [expr {$column % 2 ? -$y : $y}] $x $y]
+  }
+  set entries [lsort -integer -index 1 [lsort -integer -index 2 $entries]]
+  dict set flops_by_clock $clock $entries
+  puts "scan: $clock has [llength $entries] scan flops"
+}
+
+# Stop on a scan flop that no listed clock reaches
+set scan_flops [llength [lmap inst [$block getInsts] {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+if {$scan_flops != [dict size $clock_of]} {
+  error "scan: [expr {$scan_flops - [dict size $clock_of]}] scan flop(s) on no listed clock"
+}
+
+# Cut each order into chains of balanced length
+set chains {}
+dict for {clock entries} $flops_by_clock {
+  set ports [dict get $scan_ports_by_clock $clock]
+  set chain_count [dict get $scan_chains_by_clock $clock]
+  if {[llength $ports] != $chain_count} {
+    error "scan: $clock has $chain_count chains but [llength $ports] port bits"
+  }
+  set start 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set port [lindex $ports $index]
+    set length [expr {[llength $entries] / $chain_count + ($index < [llength $entries] % $chain_count)}]
+    if {$length > $scan_max_length} {
+      error "scan: chain $port would hold $length flops, over $scan_max_length"
+    }
+    set chain [lrange $entries $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # Keep synchronizer first stages off the chain's end
+    # A first stage that drives scan_out as well as its second stage fails
+    # the crossing check, so the nearest other flop is moved to the end.
+    set last [expr {$length - 1}]
+    while {[string match *stage1_q* [[lindex $chain $last 0] getName]]} {
+      incr last -1
+    }
+    if {$last != $length - 1} {
+      puts "scan: chain $port ends on [[lindex $chain $last 0] getName] instead of a first stage"
+      set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    }
+    lappend chains $port $clock $chain
+  }
+}
+
+# Stitch each chain from its scan_in bit to its scan_out bit
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach {port clock chain} $chains {
+  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+  foreach entry $chain {
+    set inst [lindex $entry 0]
+    [$inst findITerm SCD] connect $previous
+    [$inst findITerm SCE] connect $scan_enable
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    }
+    set previous [$q getNet]
+  }
+
+  # Replace the tie cell on scan_out with the last flop
+  set bterm [$block findBTerm "scan_out\[$port\]"]
+  set tie_net [$bterm getNet]
+  foreach iterm [$tie_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match sg13g2_tielo [[$tie getMaster] getName]]} {
+      error "scan: scan_out\[$port\] is driven by [$tie getName], no tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  if {[llength [$previous getBTerms]]} {
+    error "scan: chain $port ends on a net that already drives a port"
+  }
+  $bterm connect $previous
+  odb::dbNet_destroy $tie_net
+}
+puts "scan: [expr {[llength $chains] / 3}] chains stitched, scan_en drives [llength [$scan_enable getITerms]] SCE pins"
+
+# Trace every chain from its ports through the database
+foreach {port clock chain} $chains {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set traced 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? [$iterm getInst] : [continue]}}]
+    if {![llength $loads]} break
+    if {[llength $loads] > 1 || [lindex $chain $traced 0] ne [lindex $loads 0]} {
+      error "scan: chain $port forks or strays after $traced flops"
+    }
+    incr traced
+    set net [[[lindex $loads 0] findITerm Q] getNet]
+  }
+  if {$traced != [llength $chain] || [[$block findBTerm "scan_out\[$port\]"] getNet] ne $net} {
+    error "scan: chain $port traced $traced of [llength $chain] flops without reaching scan_out\[$port\]"
+  }
+}
+puts "scan: every chain traced from scan_in to scan_out"
+
+# Report each chain's clock, length, ends and wire
+set report [open $build_dir/reports/scan_chains.txt w]
+puts $report [format "%-5s %-8s %6s %9s %s" chain clock length wire_um "first last"]
+foreach {port clock chain} [lsort -stride 3 -integer -index 0 $chains] {
+  set wire 0
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    incr wire [expr {abs([lindex $from 3] - [lindex $to 3]) + abs([lindex $from 4] - [lindex $to 4])}]
+  }
+  set first [string map {\\ ""} [[lindex $chain 0 0] getName]]
+  set last [string map {\\ ""} [[lindex $chain end 0] getName]]
+  puts $report [format "%-5d %-8s %6d %9.0f %s %s" $port $clock [llength $chain] [expr {$wire / double($dbu)}] $first $last]
+  puts [format "scan: chain %d on %s, %d flops, %.0f um" $port $clock [llength $chain] [expr {$wire / double($dbu)}]]
+}
+close $report
+
+# Check the constraints apart from the new scan port paths
+# The functional SDC does not time scan_in or scan_out yet, so their own
+# endpoints are listed as warnings until it does.
+set report $build_dir/reports/scan_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+set port_endpoints [dict create]
+foreach {port clock chain} $chains {
+  dict set port_endpoints "scan_out\[$port\]" 1
+  dict set port_endpoints [string map {\\ ""} [[lindex $chain 0 0] getName]]/SCD 1
+}
+set waived 0
+set problems {}
+foreach line [split [read [set channel [open $report]]][close $channel] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
+  if {[dict exists $port_endpoints $name]} {
+    incr waived
+  } else {
+    lappend problems $line
+  }
+}
+puts "scan: WARNING $waived scan port endpoint(s) unconstrained in the functional SDC, report $report"
+if {[llength $problems]} {
+  puts [join $problems \n]
+  error "scan: check_setup found [llength $problems] other problem(s), see $report"
+}
+
+# Save the stitched database and its netlist
+save_stage 3_scan.odb
+write_verilog $build_dir/3_scan.v
+puts "scan: netlist $build_dir/3_scan.v"

@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# IREC clock report
+
+import argparse
+import os
+import statistics
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Port registers are found from these ports, by clock and interface
+INTERFACES = {
+    "coefficient link": ("clk_core", ["coef_valid", "coef_data*", "coef_slots*", "coef_block*", "coef_mb_start",
+                                      "coef_header*", "coef_ready"]),
+    "sample link": ("clk_core", ["smp_ready", "smp_valid", "smp_data*", "smp_tag*"]),
+    "fetch bus": ("clk_core", ["fetch_w_*", "fetch_e_*"]),
+    "APB": ("pclk", ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]),
+}
+
+# Signoff's port skew limits with macros: a share of the period or a time
+SKEW_SHARE = 0.03
+SKEW_FLOOR_NS = 0.5
+
+MEASURE = r"""
+source $::env(CLOCK_REPORT_ROOT)/flow/settings.tcl
+define_corners slow
+foreach lib [dict get $corner_libs slow] {
+  read_liberty -corner slow $lib
+}
+read_db $::env(CLOCK_REPORT_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_REPORT_ROOT)/constraints/irec_func.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Tell registers and macros from the tree's cells
+proc is_sink {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"}]
+}
+
+# Count the tree's cells between each clock pin and its sinks
+foreach clock {clk_core pclk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  set cells 0
+  for {set depth 0} {[llength $nets]} {incr depth} {
+    set next {}
+    set sinks 0
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_sink $inst]} {
+          incr sinks
+          continue
+        }
+        incr cells
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    puts "measure: level $clock $depth [llength $nets] $sinks"
+    set nets [lsort -unique $next]
+  }
+  puts "measure: cells $clock $cells"
+}
+
+# Dump every sink's latency
+dict for {clock pins} [::clock_arrival::latencies] {
+  puts "measure: period $clock [sta::time_sta_ui [[sta::find_clock $clock] period]]"
+  dict for {pin corners} $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    puts "measure: sink $clock $kind [sta::time_sta_ui [dict get $corners slow]] [$inst getName]"
+  }
+}
+
+# Walk from a net to the registers within a few cells
+proc registers_near {net outward} {
+  set found {}
+  set nets [list $net]
+  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $outward} continue
+        set inst [$iterm getInst]
+        if {[is_sink $inst]} {
+          if {![[$inst getMaster] isBlock]} {
+            lappend found [$inst getName]
+          }
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin isOutputSignal] == $outward} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return $found
+}
+
+# Dump the registers on each port and each macro pin
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  set outward [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach name [lsort -unique [registers_near [$bterm getNet] $outward]] {
+    puts "measure: port [$bterm getName] $name"
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    lappend found {*}[registers_near [$iterm getNet] [$iterm isOutputSignal]]
+  }
+  foreach name [lsort -unique $found] {
+    puts "measure: macro_port [$inst getName] $name"
+  }
+}
+"""
+
+
+def matches(port, patterns):
+    from fnmatch import fnmatchcase
+    return any(fnmatchcase(port.split("[")[0], pattern.rstrip("*") + "*" if pattern.endswith("*") else pattern)
+               for pattern in patterns)
+
+
+def measure(database):
+    print(f"clock_report: measuring {database} at the slow corner")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(MEASURE)
+    environment = dict(os.environ, CLOCK_REPORT_ROOT=ROOT, CLOCK_REPORT_DB=os.path.abspath(database),
+                       FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "4", script.name],
+                            capture_output=True, text=True, env=environment)
+    os.unlink(script.name)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
+        sys.exit(f"clock_report: openroad failed on {database}")
+    return [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("measure: ")]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure the clock tree of an IREC database")
+    parser.add_argument("database")
+    parser.add_argument("--limit", type=float, default=3.0, help="insertion delay limit in ns")
+    parser.add_argument("--report", help="report file, by default reports/clock_report.rpt beside the database")
+    arguments = parser.parse_args()
+    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(arguments.database)),
+                                                   "reports", "clock_report.rpt")
+
+    # Collect the measurement
+    latency = {}
+    kinds = {}
+    periods = {}
+    levels = {}
+    cells = {}
+    port_registers = {}
+    macro_registers = {}
+    for fields in measure(arguments.database):
+        if fields[0] == "sink":
+            clock, kind, time, name = fields[1], fields[2], float(fields[3]), " ".join(fields[4:])
+            latency.setdefault(clock, {})[name] = time
+            kinds[name] = kind
+        elif fields[0] == "period":
+            periods[fields[1]] = float(fields[2])
+        elif fields[0] == "level":
+            levels.setdefault(fields[1], []).append((int(fields[2]), int(fields[3]), int(fields[4])))
+        elif fields[0] == "cells":
+            cells[fields[1]] = int(fields[2])
+        elif fields[0] == "port":
+            port_registers.setdefault(fields[1], set()).add(" ".join(fields[2:]))
+        elif fields[0] == "macro_port":
+            macro_registers.setdefault(fields[1], set()).add(" ".join(fields[2:]))
+
+    lines = []
+    failed = []
+
+    # Check that a tree was built
+    for clock in ("clk_core", "pclk"):
+        depth = max((level for level, nets, sinks in levels.get(clock, []) if sinks), default=0)
+        lines.append(f"tree {clock}: {cells.get(clock, 0)} cells, sinks at depths "
+                     + ", ".join(f"{level} ({sinks})" for level, nets, sinks in levels.get(clock, []) if sinks))
+        if depth == 0:
+            failed.append(f"{clock} has no clock tree")
+
+    # Insertion delay per clock
+    lines.append("")
+    lines.append(f"{'clock':<10}{'sinks':>8}{'min_ns':>9}{'mean_ns':>9}{'max_ns':>9}")
+    for clock, times in sorted(latency.items()):
+        values = list(times.values())
+        lines.append(f"{clock:<10}{len(values):>8}{min(values):>9.3f}{statistics.mean(values):>9.3f}{max(values):>9.3f}")
+        if max(values) > arguments.limit:
+            failed.append(f"{clock} insertion delay {max(values):.3f} ns exceeds {arguments.limit:.3f} ns")
+
+    # Skew of the port registers against each clock's register mean
+    lines.append("")
+    lines.append(f"{'interface':<20}{'clock':<10}{'registers':>10}{'worst_ns':>10}{'limit_ns':>10}")
+    for interface, (clock, patterns) in INTERFACES.items():
+        registers = set()
+        for port, names in port_registers.items():
+            if matches(port, patterns):
+                registers |= names
+        times = latency.get(clock, {})
+        mean = statistics.mean(time for name, time in times.items() if kinds[name] == "register") if times else 0.0
+        offsets = [abs(times[name] - mean) for name in registers if name in times]
+        worst = max(offsets, default=0.0)
+        limit = max(SKEW_SHARE * periods.get(clock, 0.0), SKEW_FLOOR_NS)
+        lines.append(f"{interface:<20}{clock:<10}{len(offsets):>10}{worst:>10.3f}{limit:>10.3f}")
+
+    # Macro lead over its port registers
+    lines.append("")
+    lines.append(f"{'macro':<24}{'clock_ns':>10}{'registers_ns':>14}{'lead_ns':>10}")
+    times = latency.get("clk_core", {})
+    for macro, names in sorted(macro_registers.items()):
+        register_times = [times[name] for name in names if name in times]
+        if macro not in times or not register_times:
+            lines.append(f"{macro:<24} not clocked")
+            continue
+        register_mean = statistics.mean(register_times)
+        lines.append(f"{macro:<24}{times[macro]:>10.3f}{register_mean:>14.3f}{register_mean - times[macro]:>10.3f}")
+
+    lines.append("")
+    lines.extend(f"FAIL {reason}" for reason in failed)
+    lines.append("result " + ("FAIL" if failed else "PASS"))
+    os.makedirs(os.path.dirname(report_path), exist_ok=True)
+    with open(report_path, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"clock_report: wrote {report_path}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

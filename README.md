@@ -78,7 +78,10 @@ Open:
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets (`check-floorplan-bad` shows it failing on a moved macro) |
+| `make four-state` | Icarus simulation from unknown flip-flops: no control output unknown after reset (`four-state-bad` shows it failing) |
+| `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
+| `make scan scan-sim` | stitches the 24 scan chains by location and shifts patterns through each of them in simulation (not yet in CI) |
 | `.ci/run` | what CI runs |
 
 The project needs these installed tools: the `signoff` command (the
