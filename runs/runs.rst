@@ -62,5 +62,39 @@ exist yet.
      - 2,355,024
      - P4: the default ABC script, to cut the cell count (rejected)
 
+Clock-tree and scan runs on the placed database of P3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - ``func`` WNS after repair (ns)
+     - Hold WNS, fast (ns)
+     - Insertion delay, max (ns)
+     - Record title
+   * - S1
+     - 5535687
+     - scan chains stitched, shift simulated
+     - not timed
+     - not timed
+     - no tree
+     - S1: scan chains stitched by location
+   * - C1
+     - 5535687
+     - clock tree, repaired
+     - +0.005
+     - +0.027
+     - 4.823
+     - C1 and C2: first clock trees
+   * - C2
+     - 5535687
+     - clock tree, repaired
+     - +0.007
+     - +0.026
+     - 3.860
+     - C1 and C2: first clock trees
+
 The cell counts of the first synthesis are in the record Sizing of the first
 synthesis.

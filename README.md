@@ -23,9 +23,9 @@ colours are denser.
 ## Status
 
 The RTL, the reference model and the testbench are complete, and the flow
-runs through placement on the planned floorplan. The design is not signed off:
-clock tree, routing, GDS and the full `signoff` run are the next work. RTL
-freeze has not been declared.
+runs through placement on the planned floorplan. Scan stitching and a first
+clock tree run outside CI. The design is not signed off: routing, GDS and the
+full `signoff` run are the next work, and RTL freeze has not been declared.
 
 Closed:
 
@@ -46,12 +46,16 @@ Open:
   against the sign-off ceiling of 93,000;
 * hold at the SRAM data inputs misses by up to 0.30 ns at the fast corner with
   ideal clocks, which the planned early macro clocks must recover;
-* the scan chains are replaced but not stitched, and 23 chains on `clk_core`
-  leave 994 flops a chain against the limit of 1,000;
+* the scan chains are stitched and shift in simulation (run S1), but 23
+  chains on `clk_core` leave 994 flops a chain against the limit of 1,000;
+* the first clock trees close functional setup and hold after repair, but the
+  insertion delay is 3.86 ns against the limit of 3.0 ns (run C2);
 * the scan orders are the project's own rule-defined orders, not the tables of
   SMPTE 421M;
-* clock tree, routing, IR drop, DRC, LVS and gate-level BIST have not been
-  run.
+* routing, IR drop, DRC, LVS, gate-level simulation and the memory BIST on
+  the final netlist have not been run, and the grid's five TopMetal1 pins per
+  rail feed most straps sideways through thin Metal5, which puts the IR limit
+  at risk.
 
 ## Targets and results
 
@@ -65,9 +69,12 @@ Open:
 | Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
 | Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.6% | P3, 5535687 |
 | Cells | about 31,000 planned; sign-off ceiling 93,000 | 75,075 (plain Yosys); 94,084 logic cells in the ORFS netlist, open | sizing, 5535687 |
-| Clock insertion delay | at most 3.0 ns | not built yet | |
+| Clock insertion delay | at most 3.0 ns | 3.86 ns max, 3.04 ns mean (open) | C2, 5535687 |
+| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 24 chains, 994 flops at most, shift simulation passes | S1, 5535687 |
+| Four-state simulation | no control output unknown after reset | passes | `make four-state`, 6cde184 |
+| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | `make fetch-stages`, 5535687 |
 | Static IR drop | at most 1.6% at power-virus power | not run yet | |
-| Hold, fast corner | met | -0.298 ns at SRAM inputs, ideal clocks | P3, 5535687 |
+| Hold, fast corner | met | -0.298 ns at SRAM inputs with ideal clocks (P3); +0.026 ns after the tree (C2) | P3, C2 |
 
 ## Using the repository
 
