@@ -53,7 +53,6 @@ module irec_bist (
     .gclk     (gclk)
   );
 
-  assign running = state != IDLE;
 
   // Step through March C-
   // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
@@ -91,6 +90,7 @@ module irec_bist (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
+      running     <= 1'b0;
       element     <= 3'd0;
       phase       <= 1'b0;
       drain_count <= 3'd0;
@@ -108,6 +108,7 @@ module irec_bist (
         IDLE: begin
           if (start) begin
             state       <= SETUP;
+            running     <= 1'b1;
             drain_count <= 3'd0;
             done        <= 1'b0;
             fail_any    <= 1'b0;
@@ -158,6 +159,7 @@ module irec_bist (
           end
           if (drain_count == FINISH) begin
             state    <= IDLE;
+            running  <= 1'b0;
             done     <= 1'b1;
             fail_any <= |fail;
           end
