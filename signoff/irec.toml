@@ -33,3 +33,74 @@ reason = "mux-D scan flops and chain stitching are added in the layout flow; the
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bist_req", "u_apb.cfg_ack", "u_bist.running", "u_bist.done", "u_bist.fail_any", "u_coef_in.bist_ans", "u_coef_in.cfg_req", "u_coef_in.core_busy"]
+reason = "four-phase handshakes and status levels, each a single register into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_width", "u_apb.cfg_mode"]
+to = ["u_coef_in.mb_cols", "u_coef_in.hsmooth", "u_coef_in.overlap_en"]
+reason = "the register file holds WIDTH and MODE stable while its acknowledge is up, and the core copies them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_coef_in.bist_grant"]
+to = ["u_apb.commit", "u_apb.error"]
+reason = "the grant is held stable while the BIST answer is up, and the register file reads it only on the synchronized answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ovl_ram_*.bist_fail", "u_pred_ram_*.bist_fail"]
+to = ["u_apb.bist_result"]
+reason = "the fail flags are stable once the BIST is done, and the register file takes them only on the rise of the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q", "u_apb_reset_sync.stage2_q"]
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2_q"]
+reason = "the synchronized core reset also reaches the register file as its core-in-reset status, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_core_n", "presetn"]
+reason = "in test mode both resets come straight from their pins, bypassing the reset synchronizers, and the tester holds them static"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["prdata[12]", "prdata[13]", "prdata[15]"]
+reason = "no register has a field in bits 12, 13 or 15, and ID has zeros there, so these read-data bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_header[13]", "coef_header[14]", "coef_header[15]"]
+reason = "reserved header bits, which the interface document says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a writable field above bit 11"
