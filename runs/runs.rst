@@ -96,5 +96,6 @@ Clock-tree and scan runs on the placed database of P3:
      - 3.860
      - C1 and C2: first clock trees
 
-The cell counts of the first synthesis are in the record Sizing of the first
+The mutant check and its survivors are in the record M1: mutants and their
+survivors. The cell counts of the first synthesis are in the record Sizing of the first
 synthesis.

@@ -63,7 +63,7 @@ Open:
 |---|---|---|---|
 | Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, c396c5d |
 | Bench runs | all pass | 12 of 12 | bench, c396c5d |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 5535687 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | M1, 599976b |
 | Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.120 ns (TNS -0.297 ns) | P3, 5535687 |
 | Placed setup, `shift` and `capture` | met | +5.159 ns | P3, 5535687 |
 | Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
