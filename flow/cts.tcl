@@ -7,6 +7,62 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * $dbu)}]
 
+# Copy each clock gate into every region that its registers occupy
+# Placement spreads a gate's registers over up to 3 mm, and the tree behind a
+# single gate then adds up to 1.2 ns. A copy per region keeps each gated
+# branch local, so the main tree balances the copies against the registers.
+set gates [lmap inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  expr {$gated ne "NULL" && [$gated getNet] ne "NULL" ? $inst : [continue]}
+}]
+set region_size [expr {$clock_gate_region * $dbu}]
+set copies 0
+foreach gate $gates {
+  set regions [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend regions [list [expr {int($x / $region_size)}] [expr {int($y / $region_size)}]] [list $iterm $x $y]
+  }
+
+  # Keep the gate for its largest region and copy it for the others
+  set sizes [lmap {key sinks} $regions {list [llength $sinks] $key}]
+  set first 1
+  foreach size [lsort -integer -decreasing -index 0 $sizes] {
+    set sinks [dict get $regions [lindex $size 1]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
+    if {$first} {
+      $gate setLocation $x $y
+      set first 0
+      continue
+    }
+    incr copies
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region_$copies]
+    foreach pin {CLK GATE SCE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set net [odb::dbNet_create $block clock_region_$copies]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: [llength $gates] clock gates copied $copies times over $clock_gate_region um regions"
+
+# Buffer the enables and test enables that now reach the copies
+estimate_parasitics -placement
+repair_design
+
 # Take the macros' clock pins off the clock net
 # They are hung on their own branch from the trunk's base once the trunk stands.
 set macro_iterms {}
@@ -194,10 +250,20 @@ proc macro_leads {leaves} {
 for {set round 1} {$round <= 6} {incr round} {
   set added 0
   foreach {leaf lead} [macro_leads $leaves] {
-    if {$lead < $macro_clock_lead + $macro_clock_lead_tolerance} continue
+    set excess [expr {$lead - $macro_clock_lead}]
+    if {$excess < $macro_clock_lead_tolerance} continue
+
+    # Take the longest delay cell that does not overshoot by more than the tolerance
+    set cell [lindex $macro_delay_cells end-1]
+    foreach {candidate step} $macro_delay_cells {
+      if {$step <= $excess + $macro_clock_lead_tolerance} {
+        set cell $candidate
+        break
+      }
+    }
     set pin [$leaf findITerm A]
     set feeder [$pin getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $macro_delay_cell] [$leaf getName]_delay_$round]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] [$leaf getName]_delay_$round]
     set net [odb::dbNet_create $block [$leaf getName]_delay_$round]
     $net setSigType CLOCK
     $pin disconnect

@@ -14,12 +14,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Route and save
-global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -allow_congestion -verbose
+# Stop the overflow iterations after a bounded number, so a congested run
+# still ends with its overflow report by layer and its congested regions.
+global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $route_congestion_iterations
 save_stage 5_groute.odb
-
-# Dump the congestion map in bins
-gui::dump_heatmap Routing $build_dir/reports/groute_congestion.csv
-puts "route: congestion map $build_dir/reports/groute_congestion.csv"
 
 # Outline the channel mouths and the other regions
 set macro_boxes {}
@@ -52,30 +51,30 @@ foreach blockage [$block getBlockages] {
     channel_${index}_east_mouth [list [expr {[$box xMax] - $mouth}] [$box yMin] [expr {[$box xMax] + $mouth}] [$box yMax]]
 }
 
-# Sum the map's bins in each region
-set bins {}
-set map [open $build_dir/reports/groute_congestion.csv]
-gets $map
-while {[gets $map line] >= 0} {
-  lassign [split $line ,] x1 y1 x2 y2 value
-  lappend bins [list [expr {round(($x1 + $x2) / 2 * $dbu)}] [expr {round(($y1 + $y2) / 2 * $dbu)}] $value]
+# Sum the router's overflow in each region
+set cells {}
+set overflow 0
+set report [open $build_dir/reports/groute_congestion.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {overflow:([0-9]+)} $line -> overflow]} continue
+  if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    lappend cells [list [expr {round(($x1 + $x2) / 2 * $dbu)}] [expr {round(($y1 + $y2) / 2 * $dbu)}] $overflow]
+  }
 }
-close $map
+close $report
 set report [open $build_dir/reports/groute_regions.rpt w]
-puts $report [format "%-24s %6s %10s %10s %10s" region bins mean_pct max_pct over_100]
+puts $report [format "%-24s %10s %10s %10s" region gcells overflow max]
 foreach {name rect} $regions {
   lassign $rect x1 y1 x2 y2
   set values {}
-  foreach bin $bins {
-    lassign $bin x y value
+  foreach cell $cells {
+    lassign $cell x y value
     if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
       lappend values $value
     }
   }
   if {![llength $values]} continue
-  set over [llength [lmap value $values {expr {$value > 100 ? 1 : [continue]}}]]
-  set line [format "%-24s %6d %10.1f %10.1f %10d" $name [llength $values] \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] $over]
+  set line [format "%-24s %10d %10d %10d" $name [llength $values] [tcl::mathop::+ {*}$values] [tcl::mathfunc::max {*}$values]]
   puts $report $line
   puts "route: $line"
 }

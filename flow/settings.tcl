@@ -80,13 +80,18 @@ set clock_root_cell sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 300
-set macro_delay_cell sg13g2_dlygate4sd3_1
+set clock_buffer_distance 450
+
+# Clock tree: regions for the clock gate copies
+set clock_gate_region 400.0
 
 # Clock tree: macro clock lead over the port registers
 # The SRAM's data-input hold is 0.5 to 1.05 ns at the slow corner.
 set macro_clock_lead 0.5
 set macro_clock_lead_tolerance 0.15
+
+# Clock tree: macro delay cells, longest first, with their delay at the slow corner
+set macro_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.25}
 
 # Repair after the tree
 set hold_margin 0.03
@@ -94,3 +99,4 @@ set setup_margin 0.0
 
 # Global route: capacity left on each layer
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 15

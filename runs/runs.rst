@@ -95,6 +95,13 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.026
      - 3.860
      - C1 and C2: first clock trees
+   * - C3d
+     - 5535687
+     - clock tree, repaired; global route not converged (43,718 overflows after five iterations)
+     - +0.006
+     - +0.029
+     - 3.093
+     - C3: clock-gate copies and a first global route
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

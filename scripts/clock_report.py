@@ -74,13 +74,39 @@ foreach clock {clk_core pclk} {
   puts "measure: cells $clock $cells"
 }
 
+# Tell whether a sink's clock passes a clock gate
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return direct
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return gated
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return direct
+    }
+    set net [$input getNet]
+  }
+  return direct
+}
+
 # Dump every sink's latency
 dict for {clock pins} [::clock_arrival::latencies] {
   puts "measure: period $clock [sta::time_sta_ui [[sta::find_clock $clock] period]]"
   dict for {pin corners} $pins {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-    puts "measure: sink $clock $kind [sta::time_sta_ui [dict get $corners slow]] [$inst getName]"
+    puts "measure: sink $clock $kind [sta::time_sta_ui [dict get $corners slow]] [branch_of $iterm] [$inst getName]"
   }
 }
 
@@ -167,6 +193,7 @@ def main():
     # Collect the measurement
     latency = {}
     kinds = {}
+    branches = {}
     periods = {}
     levels = {}
     cells = {}
@@ -174,9 +201,10 @@ def main():
     macro_registers = {}
     for fields in measure(arguments.database):
         if fields[0] == "sink":
-            clock, kind, time, name = fields[1], fields[2], float(fields[3]), " ".join(fields[4:])
+            clock, kind, time, branch, name = fields[1], fields[2], float(fields[3]), fields[4], " ".join(fields[5:])
             latency.setdefault(clock, {})[name] = time
             kinds[name] = kind
+            branches[name] = branch
         elif fields[0] == "period":
             periods[fields[1]] = float(fields[2])
         elif fields[0] == "level":
@@ -207,6 +235,16 @@ def main():
         lines.append(f"{clock:<10}{len(values):>8}{min(values):>9.3f}{statistics.mean(values):>9.3f}{max(values):>9.3f}")
         if max(values) > arguments.limit:
             failed.append(f"{clock} insertion delay {max(values):.3f} ns exceeds {arguments.limit:.3f} ns")
+
+    # Insertion delay by branch, direct or behind a clock gate
+    lines.append("")
+    lines.append(f"{'clock':<10}{'branch':<8}{'sinks':>8}{'min_ns':>9}{'mean_ns':>9}{'max_ns':>9}")
+    for clock, times in sorted(latency.items()):
+        for branch in ("direct", "gated"):
+            values = [time for name, time in times.items() if branches[name] == branch]
+            if values:
+                lines.append(f"{clock:<10}{branch:<8}{len(values):>8}{min(values):>9.3f}"
+                             f"{statistics.mean(values):>9.3f}{max(values):>9.3f}")
 
     # Skew of the port registers against each clock's register mean
     lines.append("")

@@ -48,8 +48,10 @@ Open:
   ideal clocks, which the planned early macro clocks must recover;
 * the scan chains are stitched and shift in simulation (run S1), but 23
   chains on `clk_core` leave 994 flops a chain against the limit of 1,000;
-* the first clock trees close functional setup and hold after repair, but the
-  insertion delay is 3.86 ns against the limit of 3.0 ns (run C2);
+* the clock trees close functional setup and hold after repair, but the
+  insertion delay is 3.09 ns against the limit of 3.0 ns (run C3d), and the
+  first global route does not converge: 43,718 overflows, most in the macro
+  channels and their mouths;
 * the scan orders are the project's own rule-defined orders, not the tables of
   SMPTE 421M;
 * routing, IR drop, DRC, LVS, gate-level simulation and the memory BIST on
@@ -69,12 +71,13 @@ Open:
 | Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
 | Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.6% | P3, 5535687 |
 | Cells | about 31,000 planned; sign-off ceiling 93,000 | 75,075 (plain Yosys); 94,084 logic cells in the ORFS netlist, open | sizing, 5535687 |
-| Clock insertion delay | at most 3.0 ns | 3.86 ns max, 3.04 ns mean (open) | C2, 5535687 |
+| Clock insertion delay | at most 3.0 ns | 3.093 ns max, 2.738 ns mean (open) | C3d, 5535687 |
+| Global route overflow | none | 43,718 after five iterations (open) | C3d, 5535687 |
 | Scan chains | about 12 of at most 1,000 flops, no clock mixing | 24 chains, 994 flops at most, shift simulation passes | S1, 5535687 |
 | Four-state simulation | no control output unknown after reset | passes | `make four-state`, 6cde184 |
 | Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | `make fetch-stages`, 5535687 |
 | Static IR drop | at most 1.6% at power-virus power | not run yet | |
-| Hold, fast corner | met | -0.298 ns at SRAM inputs with ideal clocks (P3); +0.026 ns after the tree (C2) | P3, C2 |
+| Hold, fast corner | met | -0.298 ns at SRAM inputs with ideal clocks (P3); +0.029 ns after the tree (C3d) | P3, C3d |
 
 ## Using the repository
 
