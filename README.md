@@ -44,8 +44,9 @@ Open:
   the first synthesis), so the core is 3,264 x 1,632 um instead of the planned
   2,460 x 1,230 um, and the synthesized netlist holds about 94,000 logic cells
   against the sign-off ceiling of 93,000;
-* hold at the SRAM data inputs misses by up to 0.30 ns at the fast corner with
-  ideal clocks, which the planned early macro clocks must recover;
+* hold at the SRAM data inputs missed by up to 0.30 ns at the fast corner with
+  ideal clocks (run P3); the early macro clocks of the tree recover it (+0.029
+  ns after repair, run C3d), but no routed hold figure exists yet;
 * the scan chains are stitched and shift in simulation (run S1), but 23
   chains on `clk_core` leave 994 flops a chain against the limit of 1,000;
 * the clock trees close functional setup and hold after repair, but the
@@ -60,6 +61,9 @@ Open:
   at risk.
 
 ## Targets and results
+
+Figures come from the runs and commits named in each row; the run records in
+`runs/` give the tools' own lines.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
