@@ -61,6 +61,16 @@ exist yet.
      - not routed
      - 2,355,024
      - P4: the default ABC script, to cut the cell count (rejected)
+   * - P5
+     - 599976b
+     - placement
+     - +0.075
+     - 0.000
+     - -0.298 (fast)
+     - not routed
+     - not routed
+     - 2,371,531
+     - P5: placement of the current RTL in a clean CI run
 
 Clock-tree and scan runs on the placed database of P3:
 

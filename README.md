@@ -14,9 +14,9 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-![Placement of run P3](runs/p3_place.png)
+![Placement of run P5](runs/p5_place.png)
 
-Placement of run P3: the logic band along the north edge, the two macro
+Placement of run P5: the logic band along the north edge, the two macro
 columns in the south with their channels, and the centre corridor. Warmer
 colours are denser.
 
@@ -33,8 +33,8 @@ Closed:
   lock,design,bench`, and the power virus gives `bench_mb_cycles` of 192;
 * the mutant check passes its bars (28 of 30 over all modules, 19 of 20 in
   control logic);
-* placed setup timing in `func` at the slow corner is within 5% of the period
-  (run P3);
+* placed setup timing in `func` at the slow corner is met (+0.075 ns, run
+  P5), inside the milestone's bound of -0.38 ns;
 * `signoff run --early` on the placed database passes lock, sdc, constrained
   and exceptions.
 
@@ -70,10 +70,10 @@ Figures come from the runs and commits named in each row; the run records in
 | Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, c396c5d |
 | Bench runs | all pass | 12 of 12 | bench, c396c5d |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | M1, 599976b |
-| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.120 ns (TNS -0.297 ns) | P3, 5535687 |
-| Placed setup, `shift` and `capture` | met | +5.159 ns | P3, 5535687 |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.075 ns (TNS 0) | P5, 599976b |
+| Placed setup, `shift` and `capture` | met | +5.111 ns | P5, 599976b |
 | Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
-| Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.6% | P3, 5535687 |
+| Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.4% | P5, 599976b |
 | Cells | about 31,000 planned; sign-off ceiling 93,000 | 75,075 (plain Yosys); 94,084 logic cells in the ORFS netlist, open | sizing, 5535687 |
 | Clock insertion delay | at most 3.0 ns | 3.093 ns max, 2.738 ns mean (open) | C3d, 5535687 |
 | Global route overflow | none | 43,718 after five iterations (open) | C3d, 5535687 |
