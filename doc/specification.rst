@@ -141,6 +141,24 @@ everything after it is empty (``back_idle``), then requests the
 configuration copy. The copy is held in ``irec_coef_in`` and read by every
 unit; it changes only while the pipeline is empty.
 
+Smoother buffers
+~~~~~~~~~~~~~~~~
+
+The smoother holds two macroblocks in registers, each in 48 row slots of
+eight samples: two slots per luma line, then the Cb and Cr lines. A row is
+stored when it arrives from the transform, and in the same cycle the smoothed
+columns 6 and 7 are written back to the row on its left. That row lies in the
+other buffer or in the other half of the same line, so each buffer has one
+shared bus for the edge columns of its even slots and one for its odd slots.
+
+A slot is freed when its beat has left, and a bottom-line slot when its line
+has been written to the SRAMs. The rows of a macroblock can leave only after
+the macroblock to its right has smoothed the edge between them. With
+``HSMOOTH`` set, the held chroma lines of a group (its beats 4 to 7) also wait
+for chroma rows 0 and 1 of the macroblock to the right, so 48 rows of one
+macroblock and 42 of the next are held at once. A single buffer of 48 rows
+would therefore stall for good, and the smoother keeps two.
+
 Reconstruction
 --------------
 

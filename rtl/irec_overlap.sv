@@ -35,6 +35,9 @@ module irec_overlap (
 
   localparam logic [5:0] ROWS = 6'd48;
 
+  // Slots of luma lines 14 and 15 and chroma lines 6 and 7, which leave through the SRAM only
+  localparam logic [47:0] BOTTOM_SLOTS = 48'hc0c0_f000_0000;
+
   // Saturate to ten bits
   function automatic logic [9:0] saturate(input logic signed [10:0] value);
     if (value[10] != value[9])
@@ -190,6 +193,7 @@ module irec_overlap (
   logic [19:0]  patch_data;
   logic [47:0]  store_select [2];
   logic [47:0]  patch_select [2];
+  logic [1:0]   patch_parity [2];
 
   // Picture state
   logic         picture_open;
@@ -528,6 +532,13 @@ module irec_overlap (
   // Line buffers, one clock gate per slot and part
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic [79:0] lines [48];
+    logic [19:0] edge_bus [2];
+
+    // Share one edge-column bus among the slots of each parity
+    // A row that patches its own buffer is stored in an odd slot and patches an even one, and
+    // every other row patches the other buffer, so a store and a patch never share a bus.
+    assign edge_bus[0] = patch_parity[b][0] ? patch_data : store_data[79:60];
+    assign edge_bus[1] = patch_parity[b][1] ? patch_data : store_data[79:60];
 
     for (genvar s = 0; s < 48; s++) begin : g_slot
       logic        body_clk;
@@ -552,9 +563,8 @@ module irec_overlap (
       always_ff @(posedge body_clk)
         body <= store_data[59:0];
 
-      // A store and a patch never meet in one slot
       always_ff @(posedge edge_clk)
-        edge_columns <= patch_select[b][s] ? patch_data : store_data[79:60];
+        edge_columns <= edge_bus[s % 2];
 
       assign lines[s] = {edge_columns, body};
     end
@@ -606,6 +616,8 @@ module irec_overlap (
       store_select[1] <= '0;
       patch_select[0] <= '0;
       patch_select[1] <= '0;
+      patch_parity[0] <= '0;
+      patch_parity[1] <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 48; s++) begin
@@ -616,6 +628,9 @@ module irec_overlap (
           patch_select[b][s] <= advance && edge_valid && edge_smooth &&
                                 edge_neighbor_buffer == 1'(b) && edge_neighbor_slot == 6'(s);
         end
+        for (int p = 0; p < 2; p++)
+          patch_parity[b][p] <= advance && edge_valid && edge_smooth &&
+                                edge_neighbor_buffer == 1'(b) && edge_neighbor_slot[0] == 1'(p);
       end
     end
   end
@@ -848,7 +863,8 @@ module irec_overlap (
     if (read_free) begin
       for (int b = 0; b < 2; b++) begin
         for (int s = 0; s < 48; s++)
-          read_select[b][s] <= !read_source[6] && group_buffer == 1'(b) && read_source[5:0] == 6'(s);
+          read_select[b][s] <= !read_source[6] && group_buffer == 1'(b) &&
+                               read_source[5:0] == 6'(s) && !BOTTOM_SLOTS[s];
       end
       for (int e = 0; e < 8; e++)
         read_held_select[e] <= read_source[6] && read_source[2:0] == 3'(e);
@@ -975,6 +991,16 @@ module irec_overlap (
     end
   end
 
+  // Fill buses of the held lines, one per SRAM field
+  // A fetch and an engine write never meet, because a fetch starts only after the last held
+  // beat has left, and every engine write to a held line comes before that beat.
+  logic [79:0] held_fill [4];
+
+  for (genvar f = 0; f < 4; f++) begin : g_fill
+    assign held_fill[f] = fetch_pipe[4] ? oram_rdata[(f < 2 ? 80 * f : 192 + 80 * (f - 2)) +: 80] :
+                                          engine_value;
+  end
+
   // Held lines
   for (genvar e = 0; e < 8; e++) begin : g_held
     logic        capture;
@@ -991,14 +1017,8 @@ module irec_overlap (
       .gclk     (held_clk)
     );
 
-    always_ff @(posedge held_clk) begin
-      if (!capture)
-        entry <= engine_value;
-      else if (e < 4)
-        entry <= oram_rdata[80 * (e % 2) +: 80];
-      else
-        entry <= oram_rdata[192 + 80 * ((e / 2) % 2) +: 80];
-    end
+    always_ff @(posedge held_clk)
+      entry <= held_fill[e < 4 ? e % 2 : 2 + (e / 2) % 2];
 
     assign held[e] = entry;
   end
