@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 JOBS ?= 8
 
-.PHONY: all test bench-check mutants model cases flow place early check-floorplan check-floorplan-bad ci signoff clean
+.PHONY: all test bench-check mutants model cases flow place early check-floorplan check-floorplan-bad ci ci-flow signoff clean
 
 all: test
 
@@ -34,10 +34,35 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py build/flow/3_place.odb
 
-ci: test place early check-floorplan check-floorplan-bad four-state four-state-bad fetch-stages fetch-stages-bad
+ci: test ci-flow
+
+ci-flow: place early check-floorplan check-floorplan-bad four-state four-state-bad fetch-stages fetch-stages-bad
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/checks
+
+# Rebuild every stage to the GDS and views, then run sign-off and the own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/irec || status=1; \
+	python3 scripts/ir_report.py build/signoff/irec/ir || status=1; \
+	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.txt \
+	  --work $(FLOW_BUILD)/scan_sim_final || status=1; \
+	python3 scripts/clock_report.py $(FLOW_BUILD)/6_final.odb || status=1; \
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb || status=1; \
+	python3 scripts/four_state_sim.py --work $(CHECK_BUILD)/four_state || status=1; \
+	python3 scripts/check_fetch_stages.py $(FLOW_BUILD)/1_synth.v --work $(CHECK_BUILD)/fetch_stages || status=1; \
+	exit $$status
+
+# Show the IR report failing on damaged copies of the drop files
+.PHONY: ir-report-bad
+ir-report-bad:
+	for fault in over unparsed missing_rail; do \
+	  python3 scripts/ir_report.py build/signoff/irec/ir --bad $$fault; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	@echo "ir-report-bad: every damaged copy failed, as expected"
 
 # Own checks, each shown failing on a bad input
 CHECK_BUILD ?= build/checks
