@@ -18,7 +18,7 @@ proc check {name ok detail} {
 # Scan replacement and repair grow the cells later, so the planned 54% is
 # judged on the floorplan database.
 set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $build_dir/2_floorplan.odb
+odb::read_db $floorplan_db [expr {[info exists ::env(FLOW_FLOORPLAN)] ? $::env(FLOW_FLOORPLAN) : "$build_dir/2_floorplan.odb"}]
 set floorplan_block [[$floorplan_db getChip] getBlock]
 set core [$floorplan_block getCoreArea]
 set used 0.0
@@ -32,14 +32,63 @@ check utilization [expr {abs($utilization - $core_utilization) <= 0.01}] \
 odb::dbDatabase_destroy $floorplan_db
 
 # Read the placed design with its constraints
-load_stage [expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "3_place.odb"}]
+set placed [expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "3_place.odb"}]
+load_stage $placed
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# Outline the regions that placement measures
+# The lanes are soft blockages too but start at the core's edge, so only the
+# channels between the macros count as channels.
+proc floorplan_regions {} {
+  global block core macro_halo dbu
+  set halo [expr {round($macro_halo * $dbu)}]
+  set boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set column_top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set west_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set west_right [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]
+  set east_left [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]
+  set east_right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set regions [list \
+    band [list [$core xMin] [expr {$column_top + $halo}] [$core xMax] [$core yMax]] \
+    corridor [list [expr {$west_right + $halo}] [$core yMin] [expr {$east_left - $halo}] [expr {$column_top + $halo}]] \
+    west_lane [list [$core xMin] [$core yMin] [expr {$west_left - $halo}] [expr {$column_top + $halo}]] \
+    east_lane [list [expr {$east_right + $halo}] [$core yMin] [$core xMax] [expr {$column_top + $halo}]]]
+  set index 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
+      lappend regions channel_[incr index] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $regions
+}
+
+# Sum the cell area whose centre lies in each region
+proc region_cell_area {regions} {
+  global block
+  set areas [dict map {name rect} $regions {expr {0.0}}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {name rect} $regions {
+      lassign $rect x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        dict set areas $name [expr {[dict get $areas $name] + double([$box getDX]) * [$box getDY]}]
+      }
+    }
+  }
+  return $areas
+}
+
 # Plant a fault when asked, to show that the check catches it
+# The runner copies the database into its work folder first, and a changed
+# design is written back over that copy only.
 set fault [expr {[info exists ::env(FLOW_CHECK_FAULT)] ? $::env(FLOW_CHECK_FAULT) : ""}]
 switch -- $fault {
   "" {}
@@ -49,10 +98,68 @@ switch -- $fault {
     lassign [$victim getLocation] x y
     $victim setLocation [expr {$x + 50 * $dbu}] $y
     puts "check_floorplan: fault planted, [$victim getName] moved 50 um east"
+    save_stage $placed
   }
   signal_layer {
     set signal_layers {Metal2 TopMetal1}
     puts "check_floorplan: fault planted, signal layers $signal_layers"
+  }
+  pin_side {
+    set victim coef_valid
+    set box [lindex [[lindex [[$block findBTerm $victim] getBPins] 0] getBoxes] 0]
+    set x [expr {$column_edge_offset / 2}]
+    place_pin -pin_name $victim -layer $vertical_pin_layer -location [list $x [expr {[$die yMax] / double($dbu)}]] \
+      -pin_size [list [expr {[$box getDY] / double($dbu)}] [expr {[$box getDX] / double($dbu)}]] -force_to_die_boundary
+    puts "check_floorplan: fault planted, $victim moved from the west edge to the north edge at x $x um"
+    save_stage $placed
+  }
+  density {
+    # Take the cells nearest the first channel
+    # Enough area is moved to fill it 10 points over its bound, so the few
+    # cells that legalization pushes back out still leave it over.
+    set regions [floorplan_regions]
+    lassign [dict get $regions channel_1] x1 y1 x2 y2
+    set channel_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    set present [dict get [region_cell_area $regions] channel_1]
+    set missing [expr {([dict get $density_bounds channel] + 0.10) * $channel_area - $present}]
+    set centre_x [expr {($x1 + $x2) / 2}]
+    set centre_y [expr {($y1 + $y2) / 2}]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} continue
+      lappend candidates [list $inst [expr {hypot($x - $centre_x, $y - $centre_y)}]]
+    }
+    set moved {}
+    foreach candidate [lsort -real -index 1 $candidates] {
+      if {$missing <= 0} break
+      set inst [lindex $candidate 0]
+      lappend moved $inst
+      set missing [expr {$missing - double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+
+    # Deal them evenly over the channel's rows, then legalize
+    set rows [lmap row [$block getRows] {
+      set box [$row getBBox]
+      expr {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMax] > $x1 && [$box xMin] < $x2 ? [$box yMin] : [continue]}
+    }]
+    set rows [lsort -integer -unique $rows]
+    set per_row [expr {int(ceil([llength $moved] / double([llength $rows])))}]
+    set index 0
+    foreach inst $moved {
+      set y [lindex $rows [expr {$index % [llength $rows]}]]
+      set slot [expr {$index / [llength $rows]}]
+      set x [expr {$x1 + round(($slot + 0.5) * ($x2 - $x1) / double($per_row))}]
+      $inst setLocation $x $y
+      incr index
+    }
+    detailed_placement
+    check_placement -verbose
+    puts "check_floorplan: fault planted, [llength $moved] cells moved into channel_1, legalized"
+    save_stage $placed
   }
   default {
     error "check_floorplan: unknown fault $fault"
@@ -204,13 +311,10 @@ foreach net [$block getNets] {
 check topmetal2 [expr {$forbidden == 0}] "$forbidden supply shapes on TopMetal2"
 
 # Density of each region against its bound
-set report $build_dir/reports/place_density.rpt
-set channel [open $report]
-set measured [dict create {*}[read $channel]]
-close $channel
-dict for {key value} $measured {
-  if {![string match density_* $key]} continue
-  set region [regsub {^density_} $key ""]
+set regions [floorplan_regions]
+dict for {region area} [region_cell_area $regions] {
+  lassign [dict get $regions $region] x1 y1 x2 y2
+  set value [expr {$area / (double($x2 - $x1) * ($y2 - $y1))}]
   set kind [regsub {^(west_|east_)|_[0-9]+$} $region ""]
   set bound [dict get $density_bounds $kind]
   check density_$region [expr {$value <= $bound}] [format "%.1f%%, bound %.0f%%" [expr {100 * $value}] [expr {100 * $bound}]]

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shutil
 import statistics
 import subprocess
 import sys
@@ -19,9 +20,70 @@ INTERFACES = {
     "APB": ("pclk", ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]),
 }
 
+# The late_sink fault delays the nearest register behind this port
+LATE_SINK_PORT = "coef_valid"
+LATE_SINK_INTERFACE = "coefficient link"
+
 # Signoff's port skew limits with macros: a share of the period or a time
 SKEW_SHARE = 0.03
 SKEW_FLOOR_NS = 0.5
+
+# Delay cells in front of one port register's clock pin, legalized
+# Four sg13g2_dlygate4sd3_1 add about 2 ns at the slow corner, well past both
+# the insertion limit and the port skew limit.
+LATE_SINK = r"""
+read_db $::env(CLOCK_REPORT_DB)
+set block [ord::get_db_block]
+
+# Find the nearest register behind the port
+set nets [list [[$block findBTerm $::env(CLOCK_REPORT_PORT)] getNet]]
+set register NULL
+for {set level 0} {$level < 6 && $register eq "NULL"} {incr level} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+        set register $inst
+        break
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    if {$register ne "NULL"} break
+  }
+  set nets $next
+}
+if {$register eq "NULL"} {
+  error "late_sink: no register behind $::env(CLOCK_REPORT_PORT)"
+}
+
+# Chain the delay cells between its clock net and its clock pin
+set clock_pin [$register findITerm CLK]
+set net [$clock_pin getNet]
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+lassign [$register getLocation] x y
+for {set index 1} {$index <= 4} {incr index} {
+  set cell [odb::dbInst_create $block $master late_sink_delay_$index]
+  [$cell findITerm A] connect $net
+  set net [odb::dbNet_create $block late_sink_clock_$index]
+  $net setSigType CLOCK
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+$clock_pin disconnect
+$clock_pin connect $net
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $::env(CLOCK_REPORT_DB)
+puts "late_sink: [$register getName] behind $::env(CLOCK_REPORT_PORT) clocked through 4 delay cells, legalized"
+"""
 
 MEASURE = r"""
 source $::env(CLOCK_REPORT_ROOT)/flow/settings.tcl
@@ -166,28 +228,59 @@ def matches(port, patterns):
                for pattern in patterns)
 
 
-def measure(database):
-    print(f"clock_report: measuring {database} at the slow corner")
+def run_openroad(script_text, database, extra=None):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(MEASURE)
+        script.write(script_text)
     environment = dict(os.environ, CLOCK_REPORT_ROOT=ROOT, CLOCK_REPORT_DB=os.path.abspath(database),
-                       FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+                       FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"), **(extra or {}))
     result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "4", script.name],
                             capture_output=True, text=True, env=environment)
     os.unlink(script.name)
     if result.returncode != 0:
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
-        sys.exit(f"clock_report: openroad failed on {database}")
-    return [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("measure: ")]
+        print(f"clock_report: ERROR openroad failed on {database}", flush=True)
+        sys.exit(2)
+    return result.stdout.splitlines()
+
+
+def measure(database):
+    print(f"clock_report: measuring {database} at the slow corner", flush=True)
+    return [line.split()[1:] for line in run_openroad(MEASURE, database) if line.startswith("measure: ")]
+
+
+def plant_late_sink(database, work, port):
+    copy = os.path.join(work, "4_cts_late_sink.odb")
+    if os.path.abspath(copy) == os.path.abspath(database):
+        print(f"clock_report: ERROR the work folder {work} holds the input database", flush=True)
+        sys.exit(2)
+    os.makedirs(work, exist_ok=True)
+    print(f"clock_report: copying {database} to {copy}", flush=True)
+    shutil.copyfile(database, copy)
+    print(f"clock_report: planting late_sink behind {port} in the copy", flush=True)
+    register = None
+    for line in run_openroad(LATE_SINK, copy, {"CLOCK_REPORT_PORT": port}):
+        if line.startswith("late_sink: "):
+            print(f"clock_report: {line}", flush=True)
+            register = line.split()[1]
+    return copy, register
 
 
 def main():
     parser = argparse.ArgumentParser(description="Measure the clock tree of an IREC database")
     parser.add_argument("database")
     parser.add_argument("--limit", type=float, default=3.0, help="insertion delay limit in ns")
-    parser.add_argument("--report", help="report file, by default reports/clock_report.rpt beside the database")
+    parser.add_argument("--report", help="report file, by default reports/clock_report.rpt beside the measured one")
+    parser.add_argument("--fault", choices=["late_sink"],
+                        help="delay one port register's clock in a copy of the database and expect the check to fail")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "clock_report"),
+                        help="folder for the faulted copy and its report")
     arguments = parser.parse_args()
-    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(arguments.database)),
+
+    # Plant the fault in a copy, never in the input
+    database = arguments.database
+    if arguments.fault:
+        database, register = plant_late_sink(database, os.path.abspath(arguments.work), LATE_SINK_PORT)
+    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(database)),
                                                    "reports", "clock_report.rpt")
 
     # Collect the measurement
@@ -199,7 +292,7 @@ def main():
     cells = {}
     port_registers = {}
     macro_registers = {}
-    for fields in measure(arguments.database):
+    for fields in measure(database):
         if fields[0] == "sink":
             clock, kind, time, branch, name = fields[1], fields[2], float(fields[3]), fields[4], " ".join(fields[5:])
             latency.setdefault(clock, {})[name] = time
@@ -225,7 +318,7 @@ def main():
         lines.append(f"tree {clock}: {cells.get(clock, 0)} cells, sinks at depths "
                      + ", ".join(f"{level} ({sinks})" for level, nets, sinks in levels.get(clock, []) if sinks))
         if depth == 0:
-            failed.append(f"{clock} has no clock tree")
+            failed.append((f"{clock} tree", "has no clock tree"))
 
     # Insertion delay per clock
     lines.append("")
@@ -234,7 +327,9 @@ def main():
         values = list(times.values())
         lines.append(f"{clock:<10}{len(values):>8}{min(values):>9.3f}{statistics.mean(values):>9.3f}{max(values):>9.3f}")
         if max(values) > arguments.limit:
-            failed.append(f"{clock} insertion delay {max(values):.3f} ns exceeds {arguments.limit:.3f} ns")
+            latest = max(times, key=times.get)
+            failed.append((f"{clock} insertion delay",
+                           f"{times[latest]:.3f} ns at {latest} exceeds {arguments.limit:.3f} ns"))
 
     # Insertion delay by branch, direct or behind a clock gate
     lines.append("")
@@ -256,10 +351,15 @@ def main():
                 registers |= names
         times = latency.get(clock, {})
         mean = statistics.mean(time for name, time in times.items() if kinds[name] == "register") if times else 0.0
-        offsets = [abs(times[name] - mean) for name in registers if name in times]
-        worst = max(offsets, default=0.0)
+        offsets = {name: abs(times[name] - mean) for name in registers if name in times}
+        worst = max(offsets.values(), default=0.0)
         limit = max(SKEW_SHARE * periods.get(clock, 0.0), SKEW_FLOOR_NS)
         lines.append(f"{interface:<20}{clock:<10}{len(offsets):>10}{worst:>10.3f}{limit:>10.3f}")
+        if worst > limit:
+            skewed = max(offsets, key=offsets.get)
+            failed.append((f"{interface} port skew",
+                           f"{times[skewed] - mean:+.3f} ns at {skewed} from the {clock} register mean "
+                           f"exceeds {limit:.3f} ns"))
 
     # Macro lead over its port registers
     lines.append("")
@@ -274,13 +374,25 @@ def main():
         lines.append(f"{macro:<24}{times[macro]:>10.3f}{register_mean:>14.3f}{register_mean - times[macro]:>10.3f}")
 
     lines.append("")
-    lines.extend(f"FAIL {reason}" for reason in failed)
+    lines.extend(f"FAIL {item}: {detail}" for item, detail in failed)
     lines.append("result " + ("FAIL" if failed else "PASS"))
     os.makedirs(os.path.dirname(report_path), exist_ok=True)
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"clock_report: wrote {report_path}")
+
+    # Expect the late register to fail both the insertion delay and its link's skew
+    # A fault run exits 1 only when both items failed at that register, so an
+    # input that already fails cannot pass for a caught fault.
+    if arguments.fault:
+        expected = ["clk_core insertion delay", f"{LATE_SINK_INTERFACE} port skew"]
+        caught = [item for item, detail in failed if item in expected and f" at {register} " in detail]
+        if sorted(caught) != sorted(expected):
+            missed = ", ".join(item for item in expected if item not in caught)
+            print(f"clock_report: the late_sink fault at {register} passed {missed} unnoticed")
+            return 0
+        print(f"clock_report: the late_sink fault at {register} failed {' and '.join(expected)}, as expected")
     return 1 if failed else 0
 
 

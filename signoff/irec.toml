@@ -9,6 +9,29 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# Supply taps
+# The chip drops its TopMetal2 grid onto the five TopMetal1 pins of each rail
+# on the north edge. Each point is the centre of one pin's 5 x 10 um box, as
+# build/flow/3_place.odb gives its VDD and VSS bterms (die 3264.96 x 1632.48
+# um). The pdn stage puts every pin on the strap nearest a tenth, three
+# tenths, half, seven tenths and nine tenths of the width, so read the boxes
+# again whenever synthesis resizes the core.
+[power]
+sources.VDD = [
+  ["TopMetal1", 319.00, 1627.48],
+  ["TopMetal1", 971.96, 1627.48],
+  ["TopMetal1", 1624.92, 1627.48],
+  ["TopMetal1", 2277.88, 1627.48],
+  ["TopMetal1", 2930.84, 1627.48],
+]
+sources.VSS = [
+  ["TopMetal1", 329.00, 1627.48],
+  ["TopMetal1", 981.96, 1627.48],
+  ["TopMetal1", 1634.92, 1627.48],
+  ["TopMetal1", 2287.88, 1627.48],
+  ["TopMetal1", 2940.84, 1627.48],
+]
+
 # Modes, one SDC each
 [[mode]]
 name = "func"
