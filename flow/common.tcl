@@ -56,15 +56,50 @@ proc check_constraints {stage} {
       }
     }
   }
+
+  # Find the chain heads, through any port buffers
+  set chain_heads [dict create]
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_in*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          dict set chain_heads [string map {\\ ""} [$inst getName]]/SCD 1
+        } elseif {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+
   set problems {}
+  set chain_ends 0
   foreach line [split [read [set channel [open $report]]][close $channel] \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
-    if {![dict exists $open_scan_pins $name]} {
-      lappend problems $line
+    if {[dict exists $open_scan_pins $name]} continue
+
+    # Leave out the chain ends, which the functional SDC cuts on purpose
+    if {[string match {scan_out*} $name]} {
+      incr chain_ends
+      continue
     }
+    if {[dict exists $chain_heads $name]} {
+      incr chain_ends
+      continue
+    }
+    lappend problems $line
   }
-  puts "check_constraints: [dict size $open_scan_pins] open scan pins left out, report $report"
+  puts "check_constraints: [dict size $open_scan_pins] open scan pins and $chain_ends chain ends left out, report $report"
   if {[llength $problems]} {
     puts [join $problems \n]
     error "check_setup found [llength $problems] problem(s) at $stage, see $report"

@@ -1,7 +1,7 @@
 # IREC clock tree
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 3_place.odb
+load_stage 3_scan.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -164,12 +164,97 @@ dict for {side entries} $groups {
   }
 }
 
-# Build the tree below the tap, the clock gates and pclk
+# Hang the channel registers on the trunk's base too
+# From the tap at the band they would take the clock back south over 1.5 mm
+# and be the latest sinks of the tree.
+set channels {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] || [$box xMin] <= [$core xMin] || [$box xMax] >= [$core xMax]} continue
+  lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set west_channel_edge [tcl::mathfunc::max {*}[lmap channel $channels {
+  expr {[lindex $channel 2] < $corridor_middle ? [lindex $channel 2] : [continue]}
+}]]
+set east_channel_edge [tcl::mathfunc::min {*}[lmap channel $channels {
+  expr {[lindex $channel 0] > $corridor_middle ? [lindex $channel 0] : [continue]}
+}]]
+set channel_sinks [dict create]
+foreach iterm [[$block findNet $tap_net] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [$inst findITerm GCLK] ne "NULL"} continue
+  lassign [$iterm getAvgXY] found x y
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      dict lappend channel_sinks [expr {$x < $corridor_middle ? "west" : "east"}] $iterm
+      break
+    }
+  }
+}
+set channel_nets {}
+dict for {side iterms} $channel_sinks {
+  set ys [lsort -integer [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]]
+  set y [lindex $ys [expr {[llength $ys] / 2}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] clock_channel_$side]
+  set net [odb::dbNet_create $block clock_channel_${side}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $base_net
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$side eq "west" ? $west_channel_edge : $east_channel_edge - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  lappend channel_nets [$net getName]
+  puts "cts: [llength $iterms] $side channel registers hung on the trunk's base"
+}
+
+# Drive the side branches from a buffer of their own
+# The base's long wires to both columns would otherwise slow the edge that
+# climbs the trunk by about 0.5 ns.
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] clock_base_branch]
+set branch_net [odb::dbNet_create $block clock_base_branch_net]
+$branch_net setSigType CLOCK
+foreach iterm [$base_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq [lindex $trunk 1]} continue
+  $iterm disconnect
+  $iterm connect $branch_net
+}
+[$branch_buffer findITerm A] connect $base_net
+[$branch_buffer findITerm X] connect $branch_net
+$branch_buffer setLocation {*}[[lindex $trunk 0] getLocation]
+$branch_buffer setPlacementStatus PLACED
+puts "cts: [llength [$branch_net getITerms]] pins on the side branches of the trunk's base"
+
+# Feed the clock gates one trunk stage ahead of the registers
+# A gate copy is a weak cell driving about eight registers, so its registers
+# would arrive about 0.35 ns after the ungated ones. Its own shallower tree
+# from the trunk's last net but one pays that back.
+set gate_feed [[[lindex $trunk end] findITerm A] getNet]
+set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_cell] clock_gates_feed]
+set gate_net [odb::dbNet_create $block clock_gates_feed_net]
+$gate_net setSigType CLOCK
+[$gate_buffer findITerm A] connect $gate_feed
+[$gate_buffer findITerm X] connect $gate_net
+set gate_count 0
+foreach iterm [[$block findNet $tap_net] getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] findITerm GCLK] eq "NULL"} continue
+  $iterm disconnect
+  $iterm connect $gate_net
+  incr gate_count
+}
+$gate_buffer setLocation {*}[[lindex $trunk end] getLocation]
+$gate_buffer setPlacementStatus PLACED
+puts "cts: $gate_count clock gates fed from [$gate_feed getName]"
+
+# Build the tree below the tap, the channels, the clock gates and pclk
 # Every gated net is listed, since the builder only buffers listed nets once
 # a root is given. It cannot find escaped names, so the gated nets are renamed,
 # and it skips a net driven by a cell from its own list, so the trunk cell is
 # kept out of that list.
-set clock_nets [list $tap_net pclk]
+set clock_nets [list $tap_net pclk {*}$channel_nets [$gate_net getName]]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
@@ -264,7 +349,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set pin [$leaf findITerm A]
     set feeder [$pin getNet]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] [$leaf getName]_delay_$round]
-    set net [odb::dbNet_create $block [$leaf getName]_delay_$round]
+    set net [odb::dbNet_create $block [$leaf getName]_delay_${round}_net]
     $net setSigType CLOCK
     $pin disconnect
     $pin connect $net

@@ -16,7 +16,7 @@ set core_aspect 2.0
 # Floorplan: macro columns, listed from the south edge up
 set column_edge_offset 120.0
 set column_orients {MX R0 MX R0 MX}
-set column_gaps {0.0 100.0 0.0 100.0 0.0}
+set column_gaps {0.0 200.0 0.0 200.0 0.0}
 set west_column {u_pred_ram_0 u_pred_ram_1 u_pred_ram_2 u_pred_ram_3 u_ovl_ram_5}
 set east_column {u_ovl_ram_0 u_ovl_ram_1 u_ovl_ram_2 u_ovl_ram_3 u_ovl_ram_4}
 set macro_halo 10.0
@@ -98,5 +98,9 @@ set hold_margin 0.03
 set setup_margin 0.0
 
 # Global route: capacity left on each layer
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_congestion_iterations 15
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set route_congestion_iterations 30
+
+# Global route: capacity left in the channels, their mouths and the lanes
+set channel_adjustment 0.0
+set channel_mouth_length 60.0

@@ -48,9 +48,14 @@ place: pdn
 	   FLOW_MODE=capture $(FLOW_OPENROAD) $(IREC_ROOT)/flow/timing.tcl && \
 	   klayout -zz -r $(IREC_ROOT)/flow/picture.py -rd build=$(FLOW_BUILD)"
 
-# Show the floorplan check failing on a copy of the design with one macro moved
+# Show the floorplan check failing on copies with a moved macro, a pin on the
+# wrong edge and an overfull channel
 check-floorplan-bad: place
-	python3 $(IREC_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --fault move_macro
+	for fault in move_macro pin_side density; do \
+	  python3 $(IREC_ROOT)/scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb --fault $$fault; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	@echo "check-floorplan-bad: every planted fault failed, as expected"
 
 .PHONY: scan scan-sim
 
@@ -65,12 +70,12 @@ scan-sim: scan
 	python3 $(IREC_ROOT)/scripts/scan_shift_sim.py $(FLOW_BUILD)/3_scan.v $(FLOW_BUILD)/reports/scan_chains.txt \
 	  --work $(FLOW_BUILD)/scan_sim
 
-.PHONY: cts groute clock-report
+.PHONY: cts groute clock-report clock-report-bad
 
-# Clock tree from the placed design, then repair with the built tree's port budgets
-cts: place
+# Clock tree from the stitched design, then repair with the built tree's port budgets
+cts: scan
 	$(FLOW_STAGE) cts $(FLOW_BUILD)/4_cts.odb \
-	  "$(FLOW_BUILD)/3_place.odb $(IREC_ROOT)/flow/cts.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_BUILD)/3_scan.odb $(IREC_ROOT)/flow/cts.tcl $(FLOW_SHARED)" \
 	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/cts.tcl"
 
 # Global route with the congestion map
@@ -82,3 +87,10 @@ groute: cts
 # Measure the tree: insertion delay, port register skew and macro lead
 clock-report: cts
 	python3 $(IREC_ROOT)/scripts/clock_report.py $(FLOW_BUILD)/4_cts.odb
+
+# Show the clock report failing on a copy with one port register clocked late
+clock-report-bad: cts
+	python3 $(IREC_ROOT)/scripts/clock_report.py $(FLOW_BUILD)/4_cts.odb --fault late_sink; \
+	  status=$$?; test $$status -eq 1 && echo "clock-report-bad: the late_sink fault failed, as expected"
+
+include $(FLOW_DIR)/finish.mk

@@ -1,0 +1,37 @@
+# IREC detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 5_groute.odb
+
+# Repair antennas on the global route
+# Every repair after detailed routing would cost another full detailed route,
+# so diodes and jumpers go in here, with a margin on the ratio.
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+
+# Route on a fixed thread count
+# The router's result depends on how it splits the work, so runs repeat only
+# with the same count.
+set route_threads 12
+set_thread_count $route_threads
+set drc_report $build_dir/reports/droute_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Count the router's markers and the antenna violations left
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [regexp -all -line {^\s*violation type:} [read [set channel [open $drc_report]]][close $channel]]
+}
+set antenna_nets [check_antennas -report_file $build_dir/reports/droute_antennas.rpt]
+set summary [open $build_dir/reports/droute_summary.rpt w]
+puts $summary "router_violations $violations\nantenna_nets $antenna_nets"
+close $summary
+puts "droute: $violations router violations, $antenna_nets antenna nets, report $drc_report"
+
+# Save, then stop on an unrouted net
+# The database is written first, so that a failed route can be inspected.
+save_stage 5_route.odb
+if {![design_is_routed -verbose]} {
+  error "droute: the design has unrouted nets"
+}

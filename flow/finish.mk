@@ -1,0 +1,33 @@
+# IREC routing, fill, final layout and hand-off views
+
+.PHONY: droute fill final views
+
+# Antenna repair and detailed route
+droute: groute
+	$(FLOW_STAGE) droute $(FLOW_BUILD)/5_route.odb \
+	  "$(FLOW_BUILD)/5_groute.odb $(IREC_ROOT)/flow/droute.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/droute.tcl"
+
+# Fill cells in the routed rows
+fill: droute
+	$(FLOW_STAGE) fill $(FLOW_BUILD)/5_fill.odb \
+	  "$(FLOW_BUILD)/5_route.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
+	  "FLOW_STEP=fill $(FLOW_OPENROAD) $(IREC_ROOT)/flow/final.tcl"
+
+# Final database, DEF and netlist, then the merged GDS
+final: fill
+	$(FLOW_STAGE) final $(FLOW_BUILD)/6_final.gds \
+	  "$(FLOW_BUILD)/5_fill.odb $(IREC_ROOT)/flow/final.tcl $(IREC_ROOT)/flow/gds.py $(FLOW_SHARED)" \
+	  "FLOW_STEP=final $(FLOW_OPENROAD) $(IREC_ROOT)/flow/final.tcl && \
+	   klayout -zz -r $(IREC_ROOT)/flow/gds.py -rd build=$(FLOW_BUILD)"
+
+# Abstract, timing models and parasitics for the chip, one corner a session
+views: final
+	$(FLOW_STAGE) views $(FLOW_BUILD)/views/irec.lef \
+	  "$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(IREC_ROOT)/flow/views.tcl $(FLOW_SHARED) \
+	   $(IREC_ROOT)/constraints/irec_shift.sdc $(IREC_ROOT)/constraints/irec_capture.sdc" \
+	  "FLOW_CORNER=fast $(FLOW_OPENROAD) $(IREC_ROOT)/flow/views.tcl && \
+	   FLOW_CORNER=slow $(FLOW_OPENROAD) $(IREC_ROOT)/flow/views.tcl && \
+	   cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/views/irec.v && \
+	   cp $(IREC_ROOT)/constraints/irec_func.sdc $(IREC_ROOT)/constraints/irec_shift.sdc \
+	     $(IREC_ROOT)/constraints/irec_capture.sdc $(FLOW_BUILD)/views"
