@@ -19,9 +19,9 @@ model:
 cases:
 	python3 tests/gen_cases.py
 
-# Run the bench on the RTL, then the mutants
+# Run the bench on the RTL with coverage, then the mutants
 test: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/test
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
 
 include flow/stages.mk

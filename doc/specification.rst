@@ -462,12 +462,15 @@ Clocks, resets and test
 
 ``clk_core`` enters at the centre of the south edge. Its tree has a trunk of
 sg13g2_buf_16 at about 500 um spacing north to the centre of the logic band,
-with branches east and west along the band. The macro channels and the
-macros branch from the base of the trunk at each channel's mouth. Repeated
+with branches east and west along the band. The macros and the port
+registers in their channels branch from the base of the trunk, through a
+buffer of their own, so that the trunk's edge stays sharp. Each clock gate is
+copied once for every 400 um region that its registers occupy, and the copies
+take their clock one trunk stage early through a tree of their own. Repeated
 clock wire costs about 0.5 ns/mm at the slow corner. On the planned core the
 farthest registers were about 2.3 mm from the pin, which gave a planned
-insertion delay of 2.6 ns against the limit of 3.0 ns. On the core of 3,264 x
-1,632 um they lie about 3.1 mm away (1.6 mm north, 1.5 mm along the band), so
+insertion delay of 2.6 ns against the limit of 3.0 ns. On the core of 3,243 x
+1,621 um they lie about 3.1 mm away (1.6 mm north, 1.5 mm along the band), so
 about 1.55 ns of wire and 1.2 ns of gates and clustering leave little margin
 under 3.0 ns. The macros' clocks arrive about 0.5 ns
 before their port registers, which pays for the macro's data-input hold (0.5
@@ -519,12 +522,19 @@ Floorplan
 The core area is the sum of the ten macros (931,805 um2) and the synthesized
 standard-cell area, divided by 0.54, in a 2:1 rectangle with the long side
 east-west. The floorplan script derives it from the synthesized area. With the
-synthesis of commit 5535687 (1,943,750 um2 of cells once the mapper's buffers
-are removed, tie cells included), that is 5.33 mm2, a core of 3,264 x 1,632
+synthesis of commit cbbf3a1 (1,907,482 um2 of cells once the mapper's buffers
+are removed, tie cells included), that is 5.26 mm2, a core of 3,243 x 1,621
 um. The plan's estimate of 700,000 um2 of cells gave 2,460 x 1,230 um. The
-macro columns take the southern 794 um, so the logic band is 838 um deep and
-the centre corridor 1,215 um wide. After placement, band and corridor each run
-at 59 to 60% (run P3).
+macro columns take the southern 994 um, so the logic band is about 618 um deep
+and the centre corridor 1,434 um wide.
+
+The channels between the macros are 200 um wide, not the plan's 100 um. Each
+channel holds the port registers of the two macros that face it (152 a macro),
+and about 300 of their nets leave it, nearly all through the corridor mouth,
+because the logic that they serve lies in the corridor and the band. A 100 um
+mouth gives about 400 horizontal tracks on Metal3 and Metal5, which the first
+global routes overflowed (run record G1 to G3). The global route keeps no
+capacity back in the channels, their mouths and the outer lanes.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +549,8 @@ at 59 to 60% (run P3).
        the width
    * - Macro columns
      - 120 um in from the west and east edges, from the south edge up
-     - five macros each, stacked from the south edge: MX, a 100 um channel,
-       R0 and MX back to back, a 100 um channel, R0 and MX back to back, the
+     - five macros each, stacked from the south edge: MX, a 200 um channel,
+       R0 and MX back to back, a 200 um channel, R0 and MX back to back, the
        last facing the logic band
    * - Outer lanes
      - the 120 um between each column and its edge
