@@ -379,6 +379,39 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "cts: repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
+# Bring back the cells on macro pin nets that ended up behind a macro
+# The legalizer can put a repair buffer on the far side of a macro, in the
+# next channel, and its wire must then go round the column.
+proc keep_macro_nets_local {} {
+  global block halo row_height
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      set pin [$iterm getBBox]
+      set facing_up [expr {[$pin yMin] - [$box yMin] > [$box yMax] - [$pin yMax]}]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+        set cell [$inst getBBox]
+        if {$facing_up ? [$cell yMin] >= [$box yMax] : [$cell yMax] <= [$box yMin]} continue
+        set y [expr {$facing_up ? [$box yMax] + $halo + $row_height : [$box yMin] - $halo - 2 * $row_height}]
+        $inst setLocation $pin_x $y
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+puts "cts: [keep_macro_nets_local] cells moved back to the pins they serve"
+detailed_placement
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: [keep_macro_nets_local] more cells moved back after the second hold repair"
+
 # Legalize and save
 detailed_placement
 check_placement -verbose

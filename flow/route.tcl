@@ -13,21 +13,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Give the channels, their mouths and the outer lanes every track
-# Each channel's port registers send about 300 nets out through one mouth, and
-# Metal1 to Metal4 are blocked over the macros on both sides, so these regions
-# cannot spare the share that the adjustments keep back elsewhere.
-set mouth [expr {round($channel_mouth_length * $dbu)}]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft]} continue
-  set region [list [expr {max([$core xMin], [$box xMin] - $mouth) / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {min([$core xMax], [$box xMax] + $mouth) / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  foreach layer [dict keys $layer_adjustments] {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_adjustment
-  }
-}
-
 # Route and save
 # Stop the overflow iterations after a bounded number, so a congested run
 # still ends with its overflow report by layer and its congested regions.
@@ -46,6 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 set halo [expr {round($macro_halo * $dbu)}]
+set mouth [expr {round($channel_mouth_length * $dbu)}]
 set west_left [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
 set west_right [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 2}]]
 set east_left [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 0}]]

@@ -5,10 +5,11 @@ load_stage 3_place.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Collect each clock's scan flops in a serpentine of columns
+# Collect each clock's scan flops in a serpentine of east-west strips
 # Gated branches belong to their master clock, so all_registers puts every
-# flop behind a clock gate on clk_core.
-set column_width [expr {round($scan_column_width * $dbu)}]
+# flop behind a clock gate on clk_core. Strips run along the macro channels,
+# so a chain never has to cross a macro, where Metal2 to Metal4 are blocked.
+set strip_height [expr {round($scan_strip_height * $dbu)}]
 set flops_by_clock [dict create]
 set clock_of [dict create]
 dict for {clock chain_count} $scan_chains_by_clock {
@@ -27,8 +28,8 @@ dict for {clock chain_count} $scan_chains_by_clock {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set column [expr {$x / $column_width}]
-    lappend entries [list $inst $column [expr {$column % 2 ? -$y : $y}] $x $y]
+    set strip [expr {$y / $strip_height}]
+    lappend entries [list $inst $strip [expr {$strip % 2 ? -$x : $x}] $x $y]
   }
   set entries [lsort -integer -index 1 [lsort -integer -index 2 $entries]]
   dict set flops_by_clock $clock $entries

@@ -60,7 +60,7 @@ set scan_clock_mixing no_mix
 set scan_ports_by_clock [dict create \
   clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17 18 19 20 21 22 23} \
   pclk {15}]
-set scan_column_width 20.0
+set scan_strip_height 20.0
 
 # Placement
 set place_density 0.62
@@ -101,6 +101,5 @@ set setup_margin 0.0
 set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 30
 
-# Global route: capacity left in the channels, their mouths and the lanes
-set channel_adjustment 0.0
+# Global route: width of the channel mouths in the congestion report
 set channel_mouth_length 60.0

@@ -103,3 +103,41 @@ buffers, 0.57 pF of wire to both columns, so the second trunk stage took
 base. The slow gate copies (sg13g2_slgcp_1 driving about eight registers)
 remain the other part of the gap. Not measured yet: the tree with both changes
 on the 200 um floorplan.
+
+G4 and G5: 200 um channels
+--------------------------
+
+Run G4 placed the RTL of commit cbbf3a1 with 200 um channels and built the
+new tree (C4: 2.732 ns of insertion delay at most). Its global route kept
+no capacity back in the channels, mouths and lanes through
+``set_global_routing_region_adjustment``. The router's resource table showed
+that the command inflates the capacity instead (Metal2 1,133,468 tracks
+before derating, 43,737,531 after, a reduction of -3,759%), with 0.05 as
+well as 0.0, so the route was meaningless and the region adjustments were
+taken out of the flow.
+
+Run G5 routed the same database with the layer adjustments alone (0.3, 0.2,
+0.1, 0.1). It converged after 30 iterations::
+
+   Metal2          756015        444628           58.81%             0 /  0 /  0
+   Metal3         1078278        638466           59.21%             0 /  0 /  0
+   Total          3983743       1861615           46.73%             0 /  0 /  0
+   route: func setup_slow WNS -6.732 ns, TNS -423.599 ns
+
+The overflow was removed by detours. The worst path shows one::
+
+   2    0.673    0.405    0.382    3.533 ^ hold58289/X (sg13g2_buf_4)
+   1    0.634    3.941    5.116    8.649 ^ u_ovl_ram_4/hold59301/X (sg13g2_dlygate4sd3_1)
+                   6.413    1.513   10.162 ^ u_ovl_ram_4/u_macro/A_DIN[17]
+
+``u_ovl_ram_4`` faces the band with its pins at y = 994 um, but the hold
+buffer in front of its ``A_DIN[17]`` was legalized at y = 741 um, in the
+channel below the next macro, and ``hold58289`` also drives the scan input of
+``u_ovl_ram_3``'s register in that channel. Both nets must go round the
+column. The scan order was a serpentine of 20 um north-south columns, so
+every column over a macro column crossed the macros three times.
+
+Fixes in the flow from G5 on: the chains are stitched in east-west strips,
+which run along the channels, and the clock-tree stage moves any cell on a
+macro pin's net that lies behind the macro back to the rows that the pins
+face, legalizes, repairs hold once more and checks again.

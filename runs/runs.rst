@@ -112,6 +112,20 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.029
      - 3.093
      - C3: clock-gate copies and a first global route
+   * - G3
+     - 599976b
+     - clock tree on 160 um channels, repaired; global route not converged (12,669 overflows after 30 iterations)
+     - -0.011
+     - +0.029
+     - 3.299
+     - G1 to G3: congestion in the macro channels
+   * - C4
+     - cbbf3a1
+     - clock tree on 200 um channels with the base branch and early gate feed, repaired
+     - -0.119
+     - +0.003
+     - 2.732
+     - F1: the first full pass
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

@@ -12,24 +12,24 @@ gds = "build/flow/6_final.gds"
 # Supply taps
 # The chip drops its TopMetal2 grid onto the five TopMetal1 pins of each rail
 # on the north edge. Each point is the centre of one pin's 5 x 10 um box, as
-# build/flow/3_place.odb gives its VDD and VSS bterms (die 3264.96 x 1632.48
-# um). The pdn stage puts every pin on the strap nearest a tenth, three
-# tenths, half, seven tenths and nine tenths of the width, so read the boxes
-# again whenever synthesis resizes the core.
+# build/flow/2_pdn.odb of commit cbbf3a1 gives its VDD and VSS bterms (die
+# 3242.88 x 1621.44 um). The pdn stage puts every pin on the strap nearest a
+# tenth, three tenths, half, seven tenths and nine tenths of the width, so
+# read the boxes again whenever synthesis resizes the core.
 [power]
 sources.VDD = [
-  ["TopMetal1", 319.00, 1627.48],
-  ["TopMetal1", 971.96, 1627.48],
-  ["TopMetal1", 1624.92, 1627.48],
-  ["TopMetal1", 2277.88, 1627.48],
-  ["TopMetal1", 2930.84, 1627.48],
+  ["TopMetal1", 316.79, 1616.44],
+  ["TopMetal1", 965.39, 1616.44],
+  ["TopMetal1", 1613.99, 1616.44],
+  ["TopMetal1", 2262.59, 1616.44],
+  ["TopMetal1", 2911.19, 1616.44],
 ]
 sources.VSS = [
-  ["TopMetal1", 329.00, 1627.48],
-  ["TopMetal1", 981.96, 1627.48],
-  ["TopMetal1", 1634.92, 1627.48],
-  ["TopMetal1", 2287.88, 1627.48],
-  ["TopMetal1", 2940.84, 1627.48],
+  ["TopMetal1", 326.79, 1616.44],
+  ["TopMetal1", 975.39, 1616.44],
+  ["TopMetal1", 1623.99, 1616.44],
+  ["TopMetal1", 2272.59, 1616.44],
+  ["TopMetal1", 2921.19, 1616.44],
 ]
 
 # Modes, one SDC each
