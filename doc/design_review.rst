@@ -114,7 +114,11 @@ First review
      - Macro columns 120 um in from the edges, so each channel drains at both
        ends.
      - global route congestion map at the channel mouths
-     - not run yet
+     - open: about 300 nets leave each channel, nearly all through the
+       corridor mouth, so 100 um channels overflowed (runs C3d, G1 to G3);
+       with 200 um channels the route converges but detours cost 6.7 ns
+       (G5); with the scan in east-west strips and macro-net cells kept on
+       their pins' side the route converges with setup at -2.286 ns (F1)
    * - R12
      - Clock insertion planned at 2.0 ns is below what the kit can reach over
        2.2 to 3.1 mm.
@@ -122,7 +126,8 @@ First review
      - Planned at 2.6 ns with a buf_16 trunk; channels and macros branched at
        the trunk's base.
      - clock tree run with the insertion delay measured at the slow corner
-     - not run yet
+     - passes before routing: 2.732 ns at most, channel registers on the
+       trunk's base (run C4)
    * - R13
      - Block 0's neighbors need rescaling by a quantizer that arrives in the
        same beat as its DC, which puts a multiplier in the two-cycle loop.
@@ -137,14 +142,16 @@ First review
      - medium
      - Macro clocks branch early from the trunk's base (about 0.5 ns ahead).
      - hold at both corners after the clock tree, with the buffer count
-     - not run yet
+     - passes before routing: +0.003 ns at the fast corner with about 2,460
+       repair cells, most of them hold buffers (run C4)
    * - R15
      - The Liberty times ``A_DOUT`` from ``A_CLK`` only, so BIST reads on a
        separate clock net are untimed.
      - medium
      - ``A_CLK`` and ``A_BIST_CLK`` on one net.
      - BIST run on the final netlist; timing of the ``A_DOUT`` paths
-     - not run yet
+     - BIST passes in gate simulation on the clock-tree netlist (run C4);
+       the final netlist and routed ``A_DOUT`` timing are not reached
 
 Second review
 -------------

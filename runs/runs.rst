@@ -125,7 +125,14 @@ Clock-tree and scan runs on the placed database of P3:
      - -0.119
      - +0.003
      - 2.732
-     - F1: the first full pass
+     - F1: the first full pass, to global route
+   * - F1
+     - cbbf3a1
+     - clock tree with scan strips and macro-net cells kept local; global route converged (0 overflows), setup -2.286 ns, hold -0.126 ns at global route
+     - +0.004
+     - +0.005
+     - not measured
+     - F1: the first full pass, to global route
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

@@ -14,51 +14,57 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-![Placement of run P5](runs/p5_place.png)
+![Placement of run F1](runs/f1_place.png)
 
-Placement of run P5: the logic band along the north edge, the two macro
-columns in the south with their channels, and the centre corridor. Warmer
-colours are denser.
+Placement of run F1: the logic band along the north edge, the two macro
+columns in the south with their 200 um channels, and the centre corridor.
+Warmer colours are denser.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the flow
-runs through placement on the planned floorplan. Scan stitching and a first
-clock tree run outside CI. The design is not signed off: routing, GDS and the
-full `signoff` run are the next work, and RTL freeze has not been declared.
+The RTL is frozen at commit cbbf3a1. The RTL, the reference model and the
+testbench are complete, and the flow runs from synthesis through scan
+stitching, the clock tree and global routing, with detailed routing, fill,
+the GDS and the hand-off views written as stages (`make signoff`). The design
+is not signed off: no run has reached a routed database yet, so the full
+`signoff` run, DRC, LVS, routed timing and static IR drop are open.
 
 Closed:
 
-* every bench run passes on the RTL under `signoff run --only
-  lock,design,bench`, and the power virus gives `bench_mb_cycles` of 192;
+* every bench run passes on the RTL with coverage under `signoff run --only
+  lock,design,bench,coverage` (lines 99.4%, branches 98.1%), and the power
+  virus gives `bench_mb_cycles` of 192;
 * the mutant check passes its bars (28 of 30 over all modules, 19 of 20 in
-  control logic);
-* placed setup timing in `func` at the slow corner is met (+0.075 ns, run
-  P5), inside the milestone's bound of -0.38 ns;
-* `signoff run --early` on the placed database passes lock, sdc, constrained
-  and exceptions.
+  control logic, three survivors analysed as equivalent);
+* the synthesized netlist holds 89,605 logic cells, under the sign-off
+  ceiling of 93,000 (size check);
+* on the clock-tree netlist of run F1, sign-off's structure, equivalence,
+  crossings and gate-level simulation checks pass, the memory BIST runs with
+  and without an injected SRAM fault included;
+* the clock tree of run C4 gives 2.732 ns of insertion delay at most (limit
+  3.0 ns) and at most 0.248 ns of skew at the port registers, with setup at
+  -0.119 ns and hold at +0.003 ns after repair;
+* `signoff run --early` on the placed database passes in CI.
 
 Open:
 
-* the design is 2.4 to 3 times the planned 31,000 cells (run record Sizing of
-  the first synthesis), so the core is 3,264 x 1,632 um instead of the planned
-  2,460 x 1,230 um, and the synthesized netlist holds about 94,000 logic cells
-  against the sign-off ceiling of 93,000;
-* hold at the SRAM data inputs missed by up to 0.30 ns at the fast corner with
-  ideal clocks (run P3); the early macro clocks of the tree recover it (+0.029
-  ns after repair, run C3d), but no routed hold figure exists yet;
+* the design is 2.9 times the planned 31,000 cells, so the core is 3,243 x
+  1,621 um instead of the planned 2,460 x 1,230 um;
+* global routing: the macro channels carry about 300 nets out through one
+  mouth each. With 200 um channels the route converges with no overflow, but
+  detours still cost setup: -2.286 ns at global route in run F1 (-6.732 ns
+  in G5 before the scan strips and the cells kept on their macro's side);
+* detailed routing, antenna repair, fill, the GDS, DRC, LVS and the full
+  `signoff` run have not been reached;
+* static IR drop: sign-off's power and IR checks need a routed database
+  ("extraction found no routed net"), so no sign-off figure exists; an early OpenROAD estimate on the placed database (flat
+  activity, 440 mW) gave 138 mV, 11.5% of the supply, against 1.6%, because
+  the five TopMetal1 pins per rail feed most straps sideways through Metal5.
+  The grid needs rework before the power-virus figure can pass;
 * the scan chains are stitched and shift in simulation (run S1), but 23
-  chains on `clk_core` leave 994 flops a chain against the limit of 1,000;
-* the clock trees close functional setup and hold after repair, but the
-  insertion delay is 3.09 ns against the limit of 3.0 ns (run C3d), and the
-  first global route does not converge: 43,718 overflows, most in the macro
-  channels and their mouths;
-* the scan orders are the project's own rule-defined orders, not the tables of
-  SMPTE 421M;
-* routing, IR drop, DRC, LVS, gate-level simulation and the memory BIST on
-  the final netlist have not been run, and the grid's five TopMetal1 pins per
-  rail feed most straps sideways through thin Metal5, which puts the IR limit
-  at risk.
+  chains on `clk_core` hold 994 flops each against the limit of 1,000;
+* the scan orders are the project's own rule-defined orders, not the tables
+  of SMPTE 421M.
 
 ## Targets and results
 
@@ -67,36 +73,44 @@ Figures come from the runs and commits named in each row; the run records in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, c396c5d |
-| Bench runs | all pass | 12 of 12 | bench, c396c5d |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | M1, 599976b |
-| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.075 ns (TNS 0) | P5, 599976b |
-| Placed setup, `shift` and `capture` | met | +5.111 ns | P5, 599976b |
-| Outline | 2:1, 54% at the floorplan | 3,264 x 1,632 um, 54.0% | P3, 5535687 |
-| Density after placement | band and corridor about 55 to 60% | band 60.0%, corridor 58.4% | P5, 599976b |
-| Cells | about 31,000 planned; sign-off ceiling 93,000 | 75,075 (plain Yosys); 94,084 logic cells in the ORFS netlist, open | sizing, 5535687 |
-| Clock insertion delay | at most 3.0 ns | 3.093 ns max, 2.738 ns mean (open) | C3d, 5535687 |
-| Global route overflow | none | 43,718 after five iterations (open) | C3d, 5535687 |
+| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, cbbf3a1 |
+| Bench runs | all pass | 12 of 12 | bench, cbbf3a1 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | `make test`, cbbf3a1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | `make test` in a clean clone of 13a031d (RTL cbbf3a1) |
+| Cells | about 31,000 planned; sign-off ceiling 93,000 | 89,605 logic cells in the ORFS netlist | size check, cbbf3a1 |
+| Outline | 2:1, 54% at the floorplan | 3,243 x 1,621 um, 54.0% | F1, cbbf3a1 |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.011 ns (TNS 0) | F1, cbbf3a1 |
+| Density after placement | band and corridor about 55 to 60% | band 66.1%, corridor 65.6% | F1, cbbf3a1 |
+| Clock insertion delay | at most 3.0 ns | 2.732 ns max, 2.520 ns mean for gated registers | C4, cbbf3a1 |
+| Port-register skew | at most 0.5 ns | 0.248 ns | C4, cbbf3a1 |
+| Setup and hold after the tree | met | setup +0.004 ns, hold +0.005 ns (fast) | F1, cbbf3a1 |
+| Logic checks on the tree netlist | pass | structure, equiv, crossings, gatesim (24 of 24, BIST included) pass | C4 (G4's tree), cbbf3a1 |
+| Global route overflow | none, timing kept | 0 overflows; setup -2.286 ns, hold -0.126 ns at global route | F1, cbbf3a1 |
 | Scan chains | about 12 of at most 1,000 flops, no clock mixing | 24 chains, 994 flops at most, shift simulation passes | S1, 5535687 |
-| Four-state simulation | no control output unknown after reset | passes | `make four-state`, 6cde184 |
-| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | `make fetch-stages`, 5535687 |
-| Static IR drop | at most 1.6% at power-virus power | not run yet | |
-| Hold, fast corner | met | -0.298 ns at SRAM inputs with ideal clocks (P3); +0.029 ns after the tree (C3d) | P3, C3d |
+| Four-state simulation | no control output unknown after reset | passes | `make four-state`, cbbf3a1 |
+| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | `make fetch-stages`, 13a031d |
+| Static IR drop | at most 1.6% at power-virus power | not run by sign-off; 11.5% in an early estimate | estimate on G4's placement |
+| Routing, DRC, LVS, routed timing | clean, met | not reached | |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run` on lock, design and bench, then the mutants |
+| `make test` | the test command: `signoff run` on lock, design, bench and coverage, then the mutants |
 | `make model` | the reference model's own checks |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets (`check-floorplan-bad` shows it failing on a moved macro) |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets (`check-floorplan-bad` shows it failing on a moved macro, a pin on the wrong edge and an overfull channel) |
 | `make four-state` | Icarus simulation from unknown flip-flops: no control output unknown after reset (`four-state-bad` shows it failing) |
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
-| `make scan scan-sim` | stitches the 24 scan chains by location and shifts patterns through each of them in simulation (not yet in CI) |
-| `.ci/run` | what CI runs |
+| `make scan scan-sim` | stitches the 24 scan chains by location and shifts patterns through each of them in simulation |
+| `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead (`clock-report-bad` shows it failing on a late register) |
+| `make groute droute fill final` | global route with the congestion by region, antenna repair and detailed route, fill, then the final database, DEF, netlist and GDS |
+| `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
+| `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI |
+| `make ir-report-bad` | shows the IR report failing on damaged drop files |
+| `.ci/run` | what CI runs: `make test`, then `make ci-flow` (the flow through placement and its checks) |
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off),
