@@ -134,6 +134,14 @@ Clock-tree and scan runs on the placed database of P3:
      - not measured
      - F1: the first full pass, to global route
 
+   * - R1
+     - cbbf3a1
+     - F1's global route with repair_design and repair_timing -setup on global-route parasitics; the incremental re-route stopped (GRT-0183)
+     - +0.002 at global route, not routed again
+     - -0.126 (not repaired)
+     - not measured
+     - R1: timing repair on the global route of run F1
+
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first
 synthesis.

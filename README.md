@@ -53,7 +53,18 @@ Open:
 * global routing: the macro channels carry about 300 nets out through one
   mouth each. With 200 um channels the route converges with no overflow, but
   detours still cost setup: -2.286 ns at global route in run F1 (-6.732 ns
-  in G5 before the scan strips and the cells kept on their macro's side);
+  in G5 before the scan strips and the cells kept on their macro's side).
+  The cause is electrical (0.4 to 0.5 pF loads, 3 ns slews on detoured
+  wires), and in experiment R1 (commit 0a3bdf3) `repair_design` and
+  `repair_timing -setup` on the global-route parasitics took setup to
+  +0.002 ns in two minutes; the incremental re-route of the changed nets then
+  stopped with OpenROAD's GRT-0183, so the flow has no repair stage at global
+  route yet and hold (-0.126 ns) is unrepaired;
+* `scan_en` drives all 22,934 SCE pins straight from its port (about 900 ns
+  of slew at global route in R1), and the buffered `test_mode` net 1,832
+  pins: the scan stage bypasses the port buffer, and `repair_design` skips
+  both nets because the `func` constraints hold them by case analysis. Six
+  clock-tree buffers drive 16 pins against the fanout limit of 8 (R1);
 * detailed routing, antenna repair, fill, the GDS, DRC, LVS and the full
   `signoff` run have not been reached;
 * static IR drop: sign-off's power and IR checks need a routed database
