@@ -60,8 +60,14 @@ foreach gate $gates {
 puts "cts: [llength $gates] clock gates copied $copies times over $clock_gate_region um regions"
 
 # Buffer the enables and test enables that now reach the copies
+# The functional constraints hold scan_en and test_mode by case analysis, and
+# repair_design leaves a constant net alone, so the case analysis is lifted
+# while the scan enable (every SCE pin) and test_mode trees are built, then
+# the constraints are read again.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_constraints $sdc_dir/irec_func.sdc
 
 # Take the macros' clock pins off the clock net
 # They are hung on their own branch from the trunk's base once the trunk stands.

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 5_groute.odb
+load_stage 5_grepair.odb
 
 # Repair antennas on the global route
 # Every repair after detailed routing would cost another full detailed route,

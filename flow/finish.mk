@@ -3,9 +3,9 @@
 .PHONY: droute fill final views
 
 # Antenna repair and detailed route
-droute: groute
+droute: grepair
 	$(FLOW_STAGE) droute $(FLOW_BUILD)/5_route.odb \
-	  "$(FLOW_BUILD)/5_groute.odb $(IREC_ROOT)/flow/droute.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_BUILD)/5_grepair.odb $(IREC_ROOT)/flow/droute.tcl $(FLOW_SHARED)" \
 	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/droute.tcl"
 
 # Fill cells in the routed rows

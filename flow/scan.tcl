@@ -108,6 +108,26 @@ foreach {port clock chain} $chains {
 }
 puts "scan: [expr {[llength $chains] / 3}] chains stitched, scan_en drives [llength [$scan_enable getITerms]] SCE pins"
 
+# Buffer the scan enable at its port
+# The RTL leaves scan_en unused, so placement found no load to buffer. With a
+# cell between the port and the SCE pins, the clock-tree stage's repair
+# builds their buffer tree; the location is legalized there.
+insert_buffer -buffer_cell sg13g2_buf_4 -net [$scan_enable getName] -buffer_name scan_en_buffer -net_name scan_en_buffered
+set sce_net [[[lindex $chains 2 0 0] findITerm SCE] getNet]
+if {[llength [$sce_net getBTerms]]} {
+  error "scan: insert_buffer left the SCE pins on the scan_en port"
+}
+set port_box [[$block findBTerm scan_en] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach iterm [$sce_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    [$iterm getInst] setLocation $port_x [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
+    [$iterm getInst] setPlacementStatus PLACED
+    puts "scan: [[$iterm getInst] getName] drives [$sce_net getName], [llength [$sce_net getITerms]] pins"
+  }
+}
+
 # Trace every chain from its ports through the database
 foreach {port clock chain} $chains {
   set net [[$block findBTerm "scan_in\[$port\]"] getNet]

@@ -70,7 +70,7 @@ scan-sim: scan
 	python3 $(IREC_ROOT)/scripts/scan_shift_sim.py $(FLOW_BUILD)/3_scan.v $(FLOW_BUILD)/reports/scan_chains.txt \
 	  --work $(FLOW_BUILD)/scan_sim
 
-.PHONY: cts groute clock-report clock-report-bad
+.PHONY: cts groute grepair clock-report clock-report-bad
 
 # Clock tree from the stitched design, then repair with the built tree's port budgets
 cts: scan
@@ -81,8 +81,17 @@ cts: scan
 # Global route with the congestion map
 groute: cts
 	$(FLOW_STAGE) groute $(FLOW_BUILD)/5_groute.odb \
-	  "$(FLOW_BUILD)/4_cts.odb $(IREC_ROOT)/flow/route.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_BUILD)/4_cts.odb $(IREC_ROOT)/flow/route.tcl $(IREC_ROOT)/flow/groute_report.tcl $(FLOW_SHARED)" \
 	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/route.tcl"
+
+# Repair on the global route's parasitics, legalize and route globally again
+grepair: groute
+	$(FLOW_STAGE) grepair $(FLOW_BUILD)/5_grepair.odb \
+	  "$(FLOW_BUILD)/5_groute.odb $(IREC_ROOT)/flow/grepair.tcl $(IREC_ROOT)/flow/groute_report.tcl \
+	   $(IREC_ROOT)/constraints/irec_shift.sdc $(IREC_ROOT)/constraints/irec_capture.sdc $(FLOW_SHARED)" \
+	  "for step in func shift capture route; do \
+	     FLOW_STEP=\$$step $(FLOW_OPENROAD) $(IREC_ROOT)/flow/grepair.tcl || exit 1; \
+	   done"
 
 # Measure the tree: insertion delay, port register skew and macro lead
 clock-report: cts
