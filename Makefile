@@ -43,9 +43,12 @@ clean:
 
 # Rebuild every stage to the GDS and views, then run sign-off and the own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
+# run whose figures are to be kept (sign-off's record check compares with it).
+SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/irec || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/irec || status=1; \
 	python3 scripts/ir_report.py build/signoff/irec/ir || status=1; \
 	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.txt \
 	  --work $(FLOW_BUILD)/scan_sim_final || status=1; \

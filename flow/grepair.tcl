@@ -65,8 +65,11 @@ if {$step eq "func"} {
   stamp repair_hold
 }
 
+# The functional step's new nets have no global route, and OpenROAD then
+# refuses global-route parasitics (EST-0005), so the test modes' hold, on
+# short scan and capture paths, is repaired on placement parasitics.
 if {$step in {shift capture}} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   stamp loaded
   repair_timing -hold -hold_margin $hold_margin
   stamp repair_hold
@@ -75,7 +78,7 @@ if {$step in {shift capture}} {
 if {$step ne "route"} {
   puts "grepair: $step repair added [expr {[llength [$block getInsts]] - $before}] cells"
   save_stage 5_grepair_$step.odb
-  return
+  exit 0
 }
 
 # Legalize, then route every net globally again

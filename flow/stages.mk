@@ -7,7 +7,7 @@ FLOW_RTL ?= $(sort $(wildcard $(IREC_ROOT)/rtl/*.sv))
 export FLOW_BUILD
 export TMPDIR = /tmp
 
-FLOW_STAGE = $(IREC_ROOT)/flow/stage.sh
+FLOW_STAGE ?= $(IREC_ROOT)/flow/stage.sh
 FLOW_OPENROAD = openroad -no_init -exit -threads 4
 FLOW_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(IREC_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD)/orfs VERILOG_FILES='$(FLOW_RTL)' NUM_CORES=4

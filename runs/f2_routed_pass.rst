@@ -1,0 +1,124 @@
+F2: the first pass to a routed database
+=======================================
+
+Run F2 takes the frozen RTL (commit cbbf3a1) through the flow of commit
+d5359dc on a new machine with an empty build folder: synthesis, floorplan,
+power grid, placement, scan stitching, the clock tree, global routing, the new
+repair stage at global route (``grepair``), antenna repair and detailed
+routing. The stages up to the clock tree are those of run F1 with two
+changes: the scan stage buffers ``scan_en`` at its port, and the clock-tree
+stage lifts the case analysis on ``scan_en`` and ``test_mode`` while
+``repair_design`` builds their buffer trees (run R1 found the 22,934 SCE pins
+hung on the port with about 900 ns of slew).
+
+Stage run times (``build/flow/reports/runtime.txt``, seconds): synthesis 96,
+floorplan 15, power grid 9, placement 466, scan 19, clock tree 315, global
+route 434.
+
+Placement and clock tree
+------------------------
+
+::
+
+   report_mode_timing: func setup_slow WNS 0.063 ns, TNS 0.000 ns
+   place: band density 66.2%
+   place: corridor density 65.6%
+   place: utilization 62.1%, cell area 2328799 um2
+   scan: scan_en_buffer56957 drives scan_en_buffered56956, 22935 pins
+   cts: 402 clock gates copied 1450 times over 400.0 um regions
+   [INFO RSZ-0038] Inserted 4989 buffers in 414 nets.
+   cts: func setup_slow WNS 0.009 ns, TNS 0.000 ns
+   cts: func hold_fast WNS -0.008 ns, TNS -0.016 ns
+
+The project's clock report on ``4_cts.odb`` (``make clock-report``)::
+
+   clock        sinks   min_ns  mean_ns   max_ns
+   clk_core     22872    1.729    2.412    2.764
+   interface           clock      registers  worst_ns  limit_ns
+   coefficient link    clk_core         148     0.260     0.500
+   sample link         clk_core          99     0.169     0.500
+   fetch bus           clk_core         292     0.247     0.500
+   APB                 pclk              57     0.017     0.600
+   result PASS
+
+Insertion delay 2.764 ns at most (limit 3.0 ns), port-register skew 0.260 ns
+at most. The macros lead their port registers by 0.312 to 0.510 ns (plan:
+about 0.5 ns).
+
+The scan shift simulation on the stitched netlist (``make scan-sim``, now with
+the SCE pins behind the ``scan_en`` buffer tree) passes: ``24 of 24 chains
+passed in 72 s``.
+
+Sign-off's structure, crossings and equivalence checks were run on the
+clock-tree database (a copy of the configuration pointed at ``4_cts.odb``,
+``--only structure,crossings,equiv``): all three pass.
+
+Global route and the repair stage
+---------------------------------
+
+The global route converges with no overflow (``Total 3983743 1780976 44.71%
+0 / 0 / 0``), with setup at -2.331 ns (TNS -330.9 ns) and hold at -0.165 ns
+(fast corner) on its parasitics.
+
+The new ``grepair`` stage runs one OpenROAD session a step. Its own lines::
+
+   grepair: func loaded setup WNS -2.331 TNS -330.884 hold_fast WNS -0.165 TNS -6.383 hold_slow WNS -0.259 TNS -4.342
+   grepair: func repair_design setup WNS -0.853 TNS -91.410 hold_fast WNS -0.165 TNS -6.391 hold_slow WNS -0.259 TNS -4.342
+   grepair: func repair_setup setup WNS 0.002 TNS 0.000 hold_fast WNS -0.165 TNS -6.391 hold_slow WNS -0.259 TNS -4.342
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   grepair: func repair_hold setup WNS 0.002 TNS 0.000 hold_fast WNS -0.135 TNS -1.014 hold_slow WNS -0.152 TNS -0.441
+   grepair: shift loaded setup WNS 4.727 TNS 0.000 hold_fast WNS -0.039 TNS -0.096 hold_slow WNS 0.008 TNS 0.000
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   grepair: capture repair_hold setup WNS 4.727 TNS 0.000 hold_fast WNS 0.030 TNS 0.000 hold_slow WNS 0.057 TNS 0.000
+   Total          3983743       1790310           44.94%             0 /  0 /  0
+   grepair: func setup_slow WNS -2.257 ns, TNS -69.853 ns
+   grepair: func hold_fast WNS -0.107 ns, TNS -1.139 ns
+
+How the stage was run: the first version of the script ended its per-mode
+steps with ``return``, which OpenROAD refuses outside a procedure, so the
+functional step saved ``5_grepair_func.odb`` and then stopped. The test
+modes' steps then stopped with EST-0005: the functional step's new nets have
+no global route, so OpenROAD refuses global-route parasitics. The script now
+exits after each step's save and repairs the test modes' hold on placement
+parasitics; the shift, capture and route steps were run by hand with that
+script from the saved functional database, and the stage's input hash was
+then written as the stage runner computes it, so that the detailed route
+started from this database. The functional step's code is the same in both
+versions.
+
+Findings:
+
+- The repair works on the global route's parasitics (setup -2.331 to +0.002
+  ns, TNS to 0), but the second global route, from the start, puts new
+  detours on other nets: setup is -2.257 ns again, with TNS down from -330.9
+  to -69.9 ns, and 242 slew, capacitance and fanout violations remain
+  (``grepair_drv_after.rpt``; 554 before).
+- The worst path is now the core reset's recovery check at the channel port
+  registers of ``u_ovl_ram_3``: the reset tree's buffers drive 0.81 pF with a
+  3.4 ns slew at the RESET_B pins, and these registers hang on the trunk's
+  base, so their clock arrives about 0.8 ns before the reset synchronizer's.
+  The library recovery time at that slew is 1.73 ns. The next worst group is
+  the smoother's ``read_select`` fan-out in the band (-1.643 ns), the path of
+  runs F1 and R1.
+- Hold repair on global-route parasitics took about 20 minutes and inserted
+  two buffers (RSZ-0064): the remaining misses, -0.135 ns at the fast corner,
+  are mostly at SCD pins, which the functional mode times as well. On
+  placement parasitics the same database reads -0.01 ns.
+
+A second round, by hand (experiment, not a stage: ``round2.tcl`` in the build
+folder, not committed), on ``5_grepair.odb``::
+
+   round2: loaded setup WNS -2.257 TNS -69.853 hold_fast WNS -0.107 TNS -1.139
+   round2: repair_design setup WNS -0.664 TNS -11.623
+   round2: repair_setup setup WNS 0.051 TNS 0.000
+   round2: added 58 cells
+   round2: rerouted setup WNS -2.200 TNS -26.541 hold_fast WNS -0.127 TNS -1.856
+
+So each round of repair and full re-route removes about two thirds of the
+TNS, but the worst path stays near -2.2 ns: the re-route puts the reset
+recovery path back on a detour. Repeated full re-routes do not converge on
+their own; the reset tree to the channel registers needs a structural fix
+(the synchronizer's output driven into the channels from the trunk's base,
+or those registers' clock taken from the same level as the rest), and the
+last misses an ECO on the routed database.
