@@ -122,3 +122,70 @@ their own; the reset tree to the channel registers needs a structural fix
 (the synchronizer's output driven into the channels from the trunk's base,
 or those registers' clock taken from the same level as the rest), and the
 last misses an ECO on the routed database.
+
+Antenna repair and detailed route
+---------------------------------
+
+The ``droute`` stage started from ``5_grepair.odb`` (12 threads). Antenna
+repair on the global route ran its five rounds in a few minutes::
+
+   [INFO GRT-0012] Found 1166 antenna violations.
+   [INFO GRT-0302] Inserted 701 jumpers for 570 nets.
+   ...
+   [INFO GRT-0012] Found 90 antenna violations.
+   [INFO GRT-0015] Inserted 229 diodes.
+
+The detailed router's violations after each iteration::
+
+   [INFO DRT-0199]   Number of violations = 191208.    (iteration 0, 28 minutes)
+   [INFO DRT-0199]   Number of violations = 148286.    (iteration 1, 17 minutes)
+   [INFO DRT-0199]   Number of violations = 138767.    (iteration 2, 17 minutes)
+       Completing 60% with 101829 violations.          (iteration 3, 35 minutes in)
+
+and the breakdown after iteration 0::
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        2      0  22902      0    997      0   1605      0    633
+   Recheck            158      0  12625      0   7815      0   4078      0   3206
+   Short                0    154  80206    340  38226    106  11556    125   6356
+
+So the detailed route cannot finish within a session at this rate, and the
+run was stopped when the session closed: no ``5_route.odb``, fill, GDS,
+views or sign-off run exists from F2.
+
+Diagnosis: the global route reported 45% usage with no overflow, yet the
+detailed router finds 80,000 shorts on Metal2 and 38,000 on Metal3. The
+layer adjustments of 0.3 (Metal2) and 0.2 (Metal3) leave the global router
+capacity that pin access and the supply via stacks take in practice. An
+experiment by hand (``heavy_adj.tcl`` in the build folder, not committed)
+routed ``5_grepair.odb`` globally again with the heavier adjustments that
+sign-off's closing notes give for this kit (0.65, 0.5, 0.15, 0.15)::
+
+   Metal2          373926        289494           77.42%             1 /  4 / 4755
+   Metal3          672897        564620           83.91%             4 /  1 / 3071
+   Total          3047696       2064763           67.75%            12 / 15 / 16074
+   heavy: band                           2980       4022          6
+   heavy: corridor                       2848       4188          7
+   heavy: setup -6.06741785098786
+
+16,074 overflows after 30 iterations, with the wire length up from 15.9 to
+19.5 m. By region (``heavy_regions.rpt``): band 4,022, corridor 4,188, outer
+lanes 767, channel 3 and its west mouth 669, the other channels and mouths
+under 250; the rest lies outside these regions (over the macro columns). The
+band and corridor are too dense for four signal layers (66% average after placement, with many bins above
+80% in the placement picture ``f2_place.png``), while the four channels hold
+12% and the outer lanes under 1%.
+
+Next
+----
+
+- Lower the band and corridor density without changing the starting
+  utilization of 54% (a requirement): move logic into the channels, whose
+  bound is 50% and whose mouths now carry little, and judge the result at
+  global route with the heavier adjustments, where the overflow must be zero.
+- Take the channel port registers' reset from a buffer at the trunk's base
+  (or their clock from the same level as the rest), so that the core reset's
+  recovery path does not cross the die on a detour.
+- Fix the last timing misses by ECO on the routed database.
+- Rework the power grid (wide TopMetal1, a north collector) before the
+  power-virus IR run.

@@ -142,6 +142,14 @@ Clock-tree and scan runs on the placed database of P3:
      - not measured
      - R1: timing repair on the global route of run F1
 
+   * - F2
+     - cbbf3a1
+     - new machine, empty build; grepair stage at global route (0 overflows, setup -2.331 ns before and -2.257 ns after it, TNS -69.9 ns); detailed route stopped in its fourth iteration (191,208, 148,286 and 138,767 violations after the first three)
+     - +0.009 after the tree; -2.257 at global route
+     - -0.008 after the tree; -0.107 at global route
+     - 2.764
+     - F2: the first pass to a routed database
+
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first
 synthesis.

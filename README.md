@@ -14,9 +14,9 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-![Placement of run F1](runs/f1_place.png)
+![Placement of run F2](runs/f2_place.png)
 
-Placement of run F1: the logic band along the north edge, the two macro
+Placement of run F2: the logic band along the north edge, the two macro
 columns in the south with their 200 um channels, and the centre corridor.
 Warmer colours are denser.
 
@@ -24,10 +24,13 @@ Warmer colours are denser.
 
 The RTL is frozen at commit cbbf3a1. The RTL, the reference model and the
 testbench are complete, and the flow runs from synthesis through scan
-stitching, the clock tree and global routing, with detailed routing, fill,
-the GDS and the hand-off views written as stages (`make signoff`). The design
-is not signed off: no run has reached a routed database yet, so the full
-`signoff` run, DRC, LVS, routed timing and static IR drop are open.
+stitching, the clock tree, global routing and a timing repair stage at global
+route, with antenna repair, detailed routing, fill, the GDS and the hand-off
+views written as stages (`make signoff`). The design is not signed off: run
+F2 (RTL cbbf3a1, flow commits d5359dc and dca9c18, record F2: the first pass
+to a routed database) did not finish detailed routing, so no routed
+database, GDS or full `signoff` run exists yet, and DRC, LVS, routed timing
+and static IR drop are open.
 
 Closed:
 
@@ -38,42 +41,56 @@ Closed:
   control logic, three survivors analysed as equivalent);
 * the synthesized netlist holds 89,605 logic cells, under the sign-off
   ceiling of 93,000 (size check);
-* on the clock-tree netlist of run F1, sign-off's structure, equivalence,
-  crossings and gate-level simulation checks pass, the memory BIST runs with
-  and without an injected SRAM fault included;
-* the clock tree of run C4 gives 2.732 ns of insertion delay at most (limit
-  3.0 ns) and at most 0.248 ns of skew at the port registers, with setup at
-  -0.119 ns and hold at +0.003 ns after repair;
+* on the clock-tree netlist of run F2, sign-off's structure, equivalence,
+  crossings and gate-level simulation checks pass (gatesim 24 of 24, the
+  memory BIST runs with and without an injected SRAM fault included), run
+  with a copy of the configuration pointed at `4_cts.odb`;
+* the clock tree of run F2 gives 2.764 ns of insertion delay at most (limit
+  3.0 ns) and at most 0.260 ns of skew at the port registers
+  (`make clock-report`);
+* the scan enable now reaches its 22,934 SCE pins through a buffer tree
+  (R1 found them on the port), and the shift simulation passes through all
+  24 chains of the stitched netlist (F2);
+* the global route converges with no overflow (F2), and the new repair stage
+  at global route repairs slew, setup and hold in the `func` mode and hold in
+  `shift` and `capture`, then routes globally again;
 * `signoff run --early` on the placed database passes in CI.
 
 Open:
 
 * the design is 2.9 times the planned 31,000 cells, so the core is 3,243 x
   1,621 um instead of the planned 2,460 x 1,230 um;
-* global routing: the macro channels carry about 300 nets out through one
-  mouth each. With 200 um channels the route converges with no overflow, but
-  detours still cost setup: -2.286 ns at global route in run F1 (-6.732 ns
-  in G5 before the scan strips and the cells kept on their macro's side).
-  The cause is electrical (0.4 to 0.5 pF loads, 3 ns slews on detoured
-  wires), and in experiment R1 (commit 0a3bdf3) `repair_design` and
-  `repair_timing -setup` on the global-route parasitics took setup to
-  +0.002 ns in two minutes; the incremental re-route of the changed nets then
-  stopped with OpenROAD's GRT-0183, so the flow has no repair stage at global
-  route yet and hold (-0.126 ns) is unrepaired;
-* `scan_en` drives all 22,934 SCE pins straight from its port (about 900 ns
-  of slew at global route in R1), and the buffered `test_mode` net 1,832
-  pins: the scan stage bypasses the port buffer, and `repair_design` skips
-  both nets because the `func` constraints hold them by case analysis. Six
-  clock-tree buffers drive 16 pins against the fanout limit of 8 (R1);
-* detailed routing, antenna repair, fill, the GDS, DRC, LVS and the full
-  `signoff` run have not been reached;
-* static IR drop: sign-off's power and IR checks need a routed database
-  ("extraction found no routed net"), so no sign-off figure exists; an early OpenROAD estimate on the placed database (flat
-  activity, 440 mW) gave 138 mV, 11.5% of the supply, against 1.6%, because
-  the five TopMetal1 pins per rail feed most straps sideways through Metal5.
-  The grid needs rework before the power-virus figure can pass;
-* the scan chains are stitched and shift in simulation (run S1), but 23
-  chains on `clk_core` hold 994 flops each against the limit of 1,000;
+* detailed routing does not converge within a session: in F2 the router's
+  first three iterations ended with 191,208, 148,286 and 138,767 violations
+  (80,206 shorts on Metal2 and 38,226 on Metal3 after the first), 17 to 35
+  minutes an iteration on 12 threads, although the global route reported 45%
+  usage and no overflow; the run was stopped in its fourth iteration. The
+  layer adjustments (0.3 on Metal2, 0.2 on Metal3) leave the global router
+  more capacity than the detailed router finds, and with heavier ones (0.65,
+  0.5, 0.15, 0.15) the same database overflows 16,074 times, mostly in the
+  logic band and the corridor. Those regions are too dense for four signal
+  layers (66% average after placement, many bins above 80%) while the
+  channels hold 12%: the next pass moves logic into the channels, keeping
+  the starting utilization of 54%, and is judged at global route with the
+  heavier adjustments (record F2);
+* setup at global route after the repair stage: -2.257 ns (TNS -69.9 ns).
+  Each repair and full re-route takes about two thirds of the TNS, but a
+  re-route puts long detours back on other nets; the worst path is the core
+  reset's recovery at the channel port registers of the overlap memories,
+  whose clock comes from the trunk's base, about 0.8 ns before the reset
+  synchronizer's. Hold after repair: -0.107 ns at the fast corner, mostly at
+  SCD pins that the `func` mode times too. Six clock-tree buffers drive 16
+  pins against the fanout limit of 8 (R1);
+* antenna repair ran (jumpers and diodes, five rounds), but the detailed
+  route, fill, the GDS, DRC, LVS, the hand-off views and the full `signoff`
+  run have not been reached, so the pending list `signoff/pending` is still
+  empty: no full run has produced the misses it must list;
+* static IR drop: sign-off's power and IR checks need a routed database, so
+  no sign-off figure exists; an early OpenROAD estimate on a placed database
+  (flat activity, 440 mW) gave 138 mV, 11.5% of the supply, against 1.6%,
+  because the five TopMetal1 pins per rail feed most straps sideways through
+  Metal5. The grid needs rework before the power-virus figure can pass;
+* 23 chains on `clk_core` hold 994 flops each against the limit of 1,000;
 * the scan orders are the project's own rule-defined orders, not the tables
   of SMPTE 421M.
 
@@ -90,18 +107,19 @@ Figures come from the runs and commits named in each row; the run records in
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | `make test` in a clean clone of 13a031d (RTL cbbf3a1) |
 | Cells | about 31,000 planned; sign-off ceiling 93,000 | 89,605 logic cells in the ORFS netlist | size check, cbbf3a1 |
 | Outline | 2:1, 54% at the floorplan | 3,243 x 1,621 um, 54.0% | F1, cbbf3a1 |
-| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.011 ns (TNS 0) | F1, cbbf3a1 |
-| Density after placement | band and corridor about 55 to 60% | band 66.1%, corridor 65.6% | F1, cbbf3a1 |
-| Clock insertion delay | at most 3.0 ns | 2.732 ns max, 2.520 ns mean for gated registers | C4, cbbf3a1 |
-| Port-register skew | at most 0.5 ns | 0.248 ns | C4, cbbf3a1 |
-| Setup and hold after the tree | met | setup +0.004 ns, hold +0.005 ns (fast) | F1, cbbf3a1 |
-| Logic checks on the tree netlist | pass | structure, equiv, crossings, gatesim (24 of 24, BIST included) pass | C4 (G4's tree), cbbf3a1 |
-| Global route overflow | none, timing kept | 0 overflows; setup -2.286 ns, hold -0.126 ns at global route | F1, cbbf3a1 |
-| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 24 chains, 994 flops at most, shift simulation passes | S1, 5535687 |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.063 ns (TNS 0) | F2, cbbf3a1 (flow d5359dc) |
+| Density after placement | band and corridor about 55 to 60% | band 66.2%, corridor 65.6% | F2, cbbf3a1 (flow d5359dc) |
+| Clock insertion delay | at most 3.0 ns | 2.764 ns max, 2.412 ns mean | F2, cbbf3a1 (flow d5359dc) |
+| Port-register skew | at most 0.5 ns | 0.260 ns | F2, cbbf3a1 (flow d5359dc) |
+| Setup and hold after the tree | met | setup +0.009 ns, hold -0.008 ns (fast) | F2, cbbf3a1 (flow d5359dc) |
+| Logic checks on the tree netlist | pass | structure, equiv, crossings, gatesim (24 of 24, BIST included) pass | F2's `4_cts.odb`, cbbf3a1 (flow d5359dc) |
+| Global route overflow | none, timing kept | 0 overflows; setup -2.331 ns before the repair stage, -2.257 ns (TNS -69.9) and hold -0.107 ns after it | F2, cbbf3a1 (flow d5359dc) |
+| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 24 chains, 994 flops at most, shift simulation passes | F2, cbbf3a1 (flow d5359dc) |
 | Four-state simulation | no control output unknown after reset | passes | `make four-state`, cbbf3a1 |
 | Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | `make fetch-stages`, 13a031d |
 | Static IR drop | at most 1.6% at power-virus power | not run by sign-off; 11.5% in an early estimate | estimate on G4's placement |
-| Routing, DRC, LVS, routed timing | clean, met | not reached | |
+| Detailed route | no violation | not finished: 191,208, 148,286 and 138,767 violations after the first three iterations | F2, cbbf3a1 (flow d5359dc) |
+| DRC, LVS, routed timing, full sign-off | clean, met | not reached | |
 
 ## Using the repository
 
@@ -117,9 +135,9 @@ Figures come from the runs and commits named in each row; the run records in
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
 | `make scan scan-sim` | stitches the 24 scan chains by location and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead (`clock-report-bad` shows it failing on a late register) |
-| `make groute droute fill final` | global route with the congestion by region, antenna repair and detailed route, fill, then the final database, DEF, netlist and GDS |
+| `make groute grepair droute fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route, antenna repair and detailed route, fill, then the final database, DEF, netlist and GDS |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
-| `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI |
+| `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
 | `.ci/run` | what CI runs: `make test`, then `make ci-flow` (the flow through placement and its checks) |
 
