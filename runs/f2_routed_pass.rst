@@ -176,13 +176,69 @@ band and corridor are too dense for four signal layers (66% average after placem
 80% in the placement picture ``f2_place.png``), while the four channels hold
 12% and the outer lanes under 1%.
 
+Experiment: channels and lanes open to global placement
+--------------------------------------------------------
+
+To tell whether the crowding comes from the floorplan or from the cell count,
+the placement stage was run again in a separate checkout with one change
+(``f2_open_channels.diff`` beside this record): the soft blockages over the
+four channels and the two outer lanes are lifted for global placement and
+put back after it, so the later stages still find the regions. The hand
+placement of the port registers and fetch stages is unchanged. Both placed
+databases (F2's and this one) were then routed globally with the heavier
+adjustments (``f2_place_groute.tcl`` beside this record; placed databases,
+ideal clocks, no repair)::
+
+   place: band density 53.6%          (F2: 66.2%)
+   place: corridor density 56.2%      (F2: 65.6%)
+   place: west_lane density 48.5%     (F2: 0.1%)
+   place: channel_1 density 58.2%     (F2: 12.9%)
+   place: channel_4 density 48.8%     (F2: 12.2%)
+
+   F2's placement:     Total  3047696  1631236  53.52%  9 /  5 / 6947   setup -5.442
+   channels open:      Total  3047696  1273952  41.80%  0 /  0 / 0      setup -1.981
+
+With the channels open the global route converges with no overflow under
+the heavier adjustments, with 22% less wire demand, and setup on the placed
+database reads -1.98 ns against -5.44 ns. F2's own placement overflows 6,947
+times under the same adjustments. By region::
+
+   region                       gcells   overflow        max
+   band                             42         42          1
+   west_lane                       180        205          2
+   east_lane                       214        255          2
+   channel_1                       127        254          5
+   channel_1_east_mouth            106        200          5
+   channel_3                       146        275          5
+   channel_3_west_mouth            145        274          5
+   channel_4                       119        215          6
+   channel_4_west_mouth            117        213          6
+
+(channel 2 and the other mouths 368, the corridor 1). The 2,302 overflows in
+these regions lie in the channels, their mouths and the lanes, not in the
+band; the other 4,645 lie outside them, over the macro columns, where the
+router ran wires it cannot build. So under realistic capacity the nets of
+the port registers placed by hand in the channels, which reach logic that
+the placer kept in the corridor and band, are what overflow. Filled with
+logic, the channels hold those registers' neighbours.
+
+This departs from the plan's T-shaped logic region (band and corridor at 55
+to 60%) and breaks the project's own density bounds for the channels (50%)
+and lanes (30%), which ``check-floorplan`` holds in CI, so it was not taken
+into the flow in this session. Its clock-tree stage also stopped: three
+registers behind one clock-gate copy (``u_overlap.g_buffer[0].g_slot[32].
+u_edge_gate.u_cell_region_365``) were left unclocked, and check_setup
+refused the database; the cause was not found.
+
 Next
 ----
 
 - Lower the band and corridor density without changing the starting
-  utilization of 54% (a requirement): move logic into the channels, whose
-  bound is 50% and whose mouths now carry little, and judge the result at
-  global route with the heavier adjustments, where the overflow must be zero.
+  utilization of 54% (a requirement): open the channels and lanes to global
+  placement as in the experiment above, revise the region bounds in the
+  floorplan check with the reason, find why the clock-tree stage left three
+  registers unclocked, and judge the result at global route with the heavier
+  adjustments, where the overflow must stay zero after the tree and repair.
 - Take the channel port registers' reset from a buffer at the trunk's base
   (or their clock from the same level as the rest), so that the core reset's
   recovery path does not cross the die on a detour.

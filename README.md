@@ -70,9 +70,13 @@ Open:
   0.5, 0.15, 0.15) the same database overflows 16,074 times, mostly in the
   logic band and the corridor. Those regions are too dense for four signal
   layers (66% average after placement, many bins above 80%) while the
-  channels hold 12%: the next pass moves logic into the channels, keeping
-  the starting utilization of 54%, and is judged at global route with the
-  heavier adjustments (record F2);
+  channels hold 12%. In an experiment with the channels and lanes open to
+  global placement (same starting utilization of 54%), the band and corridor
+  fall to 54 and 56%, and the placed database routes globally with no
+  overflow under the heavier adjustments (F2's placement: 6,947), with setup
+  at -1.98 ns against -5.44 ns before repair. That change breaks the
+  project's own channel and lane density bounds and its clock-tree stage left
+  three registers unclocked, so it is not in the flow yet (record F2);
 * setup at global route after the repair stage: -2.257 ns (TNS -69.9 ns).
   Each repair and full re-route takes about two thirds of the TNS, but a
   re-route puts long detours back on other nets; the worst path is the core
