@@ -140,7 +140,8 @@ The detailed router's violations after each iteration::
    [INFO DRT-0199]   Number of violations = 191208.    (iteration 0, 28 minutes)
    [INFO DRT-0199]   Number of violations = 148286.    (iteration 1, 17 minutes)
    [INFO DRT-0199]   Number of violations = 138767.    (iteration 2, 17 minutes)
-       Completing 60% with 101829 violations.          (iteration 3, 35 minutes in)
+   [INFO DRT-0199]   Number of violations = 65024.     (iteration 3, about 50 minutes)
+   [INFO DRT-0199]   Number of violations = 53134.     (iteration 4)
 
 and the breakdown after iteration 0::
 
@@ -149,8 +150,9 @@ and the breakdown after iteration 0::
    Recheck            158      0  12625      0   7815      0   4078      0   3206
    Short                0    154  80206    340  38226    106  11556    125   6356
 
-So the detailed route cannot finish within a session at this rate, and the
-run was stopped when the session closed: no ``5_route.odb``, fill, GDS,
+The count falls, but at this rate the detailed route cannot finish within a
+session, and the run was stopped in iteration 5 (the sixth) when the session
+closed: no ``5_route.odb``, fill, GDS,
 views or sign-off run exists from F2.
 
 Diagnosis: the global route reported 45% usage with no overflow, yet the
@@ -228,7 +230,11 @@ and lanes (30%), which ``check-floorplan`` holds in CI, so it was not taken
 into the flow in this session. Its clock-tree stage also stopped: three
 registers behind one clock-gate copy (``u_overlap.g_buffer[0].g_slot[32].
 u_edge_gate.u_cell_region_365``) were left unclocked, and check_setup
-refused the database; the cause was not found.
+refused the database. A rerun with that check skipped, read by hand, shows
+the copy's CLK pin unconnected after the tree is built, while the original
+gate's CLK sits on a leaf of the gate-feed tree
+(``clknet_leaf_77_clock_gates_feed_net``); which step disconnects it was not
+found.
 
 Next
 ----
@@ -242,6 +248,8 @@ Next
 - Take the channel port registers' reset from a buffer at the trunk's base
   (or their clock from the same level as the rest), so that the core reset's
   recovery path does not cross the die on a detour.
+- Start the detailed route early in a session once the global route holds
+  no overflow under the heavier adjustments; the stage takes hours here.
 - Fix the last timing misses by ECO on the routed database.
 - Rework the power grid (wide TopMetal1, a north collector) before the
   power-virus IR run.

@@ -144,7 +144,7 @@ Clock-tree and scan runs on the placed database of P3:
 
    * - F2
      - cbbf3a1
-     - new machine, empty build; grepair stage at global route (0 overflows, setup -2.331 ns before and -2.257 ns after it, TNS -69.9 ns); detailed route stopped in its fourth iteration (191,208, 148,286 and 138,767 violations after the first three)
+     - new machine, empty build; grepair stage at global route (0 overflows, setup -2.331 ns before and -2.257 ns after it, TNS -69.9 ns); detailed route stopped in iteration 5, the sixth (191,208 violations after the first, 53,134 after the fifth)
      - +0.009 after the tree; -2.257 at global route
      - -0.008 after the tree; -0.107 at global route
      - 2.764

@@ -61,10 +61,11 @@ Open:
 * the design is 2.9 times the planned 31,000 cells, so the core is 3,243 x
   1,621 um instead of the planned 2,460 x 1,230 um;
 * detailed routing does not converge within a session: in F2 the router's
-  first three iterations ended with 191,208, 148,286 and 138,767 violations
-  (80,206 shorts on Metal2 and 38,226 on Metal3 after the first), 17 to 35
-  minutes an iteration on 12 threads, although the global route reported 45%
-  usage and no overflow; the run was stopped in its fourth iteration. The
+  first five iterations ended with 191,208, 148,286, 138,767, 65,024 and
+  53,134 violations (80,206 shorts on Metal2 and 38,226 on Metal3 after the
+  first), 17 to 50 minutes an iteration on 12 threads, although the global
+  route reported 45% usage and no overflow; the run was stopped in its sixth
+  iteration (iteration 5) when the session closed. The
   layer adjustments (0.3 on Metal2, 0.2 on Metal3) leave the global router
   more capacity than the detailed router finds, and with heavier ones (0.65,
   0.5, 0.15, 0.15) the same database overflows 16,074 times, mostly in the
@@ -122,7 +123,7 @@ Figures come from the runs and commits named in each row; the run records in
 | Four-state simulation | no control output unknown after reset | passes | `make four-state`, cbbf3a1 |
 | Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | `make fetch-stages`, 13a031d |
 | Static IR drop | at most 1.6% at power-virus power | not run by sign-off; 11.5% in an early estimate | estimate on G4's placement |
-| Detailed route | no violation | not finished: 191,208, 148,286 and 138,767 violations after the first three iterations | F2, cbbf3a1 (flow d5359dc) |
+| Detailed route | no violation | not finished: 191,208 violations after the first iteration, 53,134 after the fifth | F2, cbbf3a1 (flow d5359dc) |
 | DRC, LVS, routed timing, full sign-off | clean, met | not reached | |
 
 ## Using the repository
