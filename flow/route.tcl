@@ -16,6 +16,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Route and save
 # Stop the overflow iterations after a bounded number, so a congested run
 # still ends with its overflow report by layer and its congested regions.
+file delete -force $build_dir/reports/groute_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/groute_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $route_congestion_iterations
 save_stage 5_groute.odb
