@@ -183,7 +183,7 @@ Experiment: channels and lanes open to global placement
 
 To tell whether the crowding comes from the floorplan or from the cell count,
 the placement stage was run again in a separate checkout with one change
-(``f2_open_channels.diff`` beside this record): the soft blockages over the
+(``f2_open_channels.diff`` beside this record, which also holds the later heavier adjustments and the clock-tree reconnection): the soft blockages over the
 four channels and the two outer lanes are lifted for global placement and
 put back after it, so the later stages still find the regions. The hand
 placement of the port registers and fetch stages is unchanged. Both placed
@@ -236,15 +236,39 @@ gate's CLK sits on a leaf of the gate-feed tree
 (``clknet_leaf_77_clock_gates_feed_net``); which step disconnects it was not
 found.
 
+The experiment was taken one stage further, with the heavier adjustments in
+its settings and, in its clock-tree stage only, the unconnected copy's CLK
+pin reconnected to its original's net (one copy). After the tree, setup
+read -0.001 ns and hold +0.030 ns (placement parasitics), but the global
+route then overflowed::
+
+   Metal2          373926        284720           76.14%             2 /  5 / 4591
+   Metal3          672897        547301           81.34%             5 /  2 / 3375
+   Total          3047696       1956087           64.18%            15 / 20 / 16664
+   route: band                            736        986          6
+   route: corridor                       2786       4229          8
+   route: channel_1                       427        698          6
+   route: func setup_slow WNS -11.402 ns, TNS -4459.300 ns
+
+The clock tree and the clock-tree stage's repair raise the wire demand from
+1.27 to 1.96 million (54%); in F2 the same stages raised it from 1.63 to
+2.06 million (27%). With the channels open the stage made 1,816 gate copies
+(F2: 1,450) and hung 2,837 channel registers on the trunk's base. So opening
+the channels is not enough on its own: the clock tree's own wiring (gate
+copies per 400 um region, clusters of eight below each copy) is a large
+share of the demand, and the next pass has to weigh it, for instance with
+larger gate-copy regions, before the heavier adjustments can hold.
+
 Next
 ----
 
-- Lower the band and corridor density without changing the starting
-  utilization of 54% (a requirement): open the channels and lanes to global
-  placement as in the experiment above, revise the region bounds in the
-  floorplan check with the reason, find why the clock-tree stage left three
-  registers unclocked, and judge the result at global route with the heavier
-  adjustments, where the overflow must stay zero after the tree and repair.
+- Lower the routing demand without changing the starting utilization of 54%
+  (a requirement): the channels and lanes open to global placement (with the
+  region bounds of the floorplan check revised, with the reason), and the
+  clock tree's wiring cut; judge it at global route with the heavier
+  adjustments after the tree and repair, where the overflow must be zero.
+- Find why the clock-tree stage left a gate copy's CLK pin unconnected in the
+  experiment; the same code runs in the flow.
 - Take the channel port registers' reset from a buffer at the trunk's base
   (or their clock from the same level as the rest), so that the core reset's
   recovery path does not cross the die on a detour.

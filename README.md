@@ -75,9 +75,12 @@ Open:
   global placement (same starting utilization of 54%), the band and corridor
   fall to 54 and 56%, and the placed database routes globally with no
   overflow under the heavier adjustments (F2's placement: 6,947), with setup
-  at -1.98 ns against -5.44 ns before repair. That change breaks the
-  project's own channel and lane density bounds and its clock-tree stage left
-  three registers unclocked, so it is not in the flow yet (record F2);
+  at -1.98 ns against -5.44 ns before repair. But after the clock tree the
+  same experiment overflows 16,664 times (mostly in the corridor): the tree
+  and its repair raise the wire demand by 54%. The change also breaks the
+  project's own channel and lane density bounds, and its clock-tree stage
+  left one gate copy's clock pin unconnected, so it is not in the flow; the
+  clock tree's wiring is the next thing to cut (record F2);
 * setup at global route after the repair stage: -2.257 ns (TNS -69.9 ns).
   Each repair and full re-route takes about two thirds of the TNS, but a
   re-route puts long detours back on other nets; the worst path is the core
