@@ -68,10 +68,9 @@ Open:
   iteration (iteration 5) when the session closed. The
   layer adjustments (0.3 on Metal2, 0.2 on Metal3) leave the global router
   more capacity than the detailed router finds, and with heavier ones (0.65,
-  0.5, 0.15, 0.15) the same database overflows 16,074 times, mostly in the
-  logic band and the corridor. Those regions are too dense for four signal
-  layers (66% average after placement, many bins above 80%) while the
-  channels hold 12%. In an experiment with the channels and lanes open to
+  0.5, 0.15, 0.15) the same database overflows 16,074 times, about half of
+  them in the logic band and the corridor, which hold 66% after placement
+  (many bins above 80%) while the channels hold 12%. In an experiment with the channels and lanes open to
   global placement (same starting utilization of 54%), the band and corridor
   fall to 54 and 56%, and the placed database routes globally with no
   overflow under the heavier adjustments (F2's placement: 6,947), with setup
@@ -87,8 +86,8 @@ Open:
   reset's recovery at the channel port registers of the overlap memories,
   whose clock comes from the trunk's base, about 0.8 ns before the reset
   synchronizer's. Hold after repair: -0.107 ns at the fast corner, mostly at
-  SCD pins that the `func` mode times too. Six clock-tree buffers drive 16
-  pins against the fanout limit of 8 (R1);
+  SCD pins that the `func` mode times too. Six clock-tree buffers drove 16
+  pins against the fanout limit of 8 in R1 (not checked again in F2);
 * antenna repair ran (jumpers and diodes, five rounds), but the detailed
   route, fill, the GDS, DRC, LVS, the hand-off views and the full `signoff`
   run have not been reached, so the pending list `signoff/pending` is still
