@@ -316,13 +316,22 @@ proc pin_net {pin} {
 }
 
 # Route in detail on droute's thread count, with a tighter bound
-# Only the changed nets and their neighbours are routed again. On run F5's
-# detailed route the iterations past the tenth took 27 to 64 minutes each on
-# about one core, so the ECO stops after iteration 10.
+# In a routed design the router's iterations 0 to 2 route only the nets that
+# have no wires, and from iteration 3 on it repairs markers anywhere. A trial
+# on run F4's route (3 threads) left 16,864 violations after iteration 2
+# against F4's 13,081, so the changed nets added about 3,800. Run F5 took 5 to
+# 15 minutes for each of iterations 3 to 6 and up to an hour for the later
+# ones, so the ECO stops after iteration 6. Only the changed nets and their
+# neighbours are routed again. FLOW_ROUTE_THREADS and FLOW_ROUTE_END_ITERATION
+# change the count and the bound for a trial.
 # A run can stop with DRT-1231 on a pin of a net that kept its wires. Such
 # nets lose their wires too, and the route starts again.
-set_thread_count 12
-set route_end_iteration 10
+set route_threads 12
+if {[info exists ::env(FLOW_ROUTE_THREADS)]} {
+  set route_threads $::env(FLOW_ROUTE_THREADS)
+}
+set_thread_count $route_threads
+set route_end_iteration 6
 if {[info exists ::env(FLOW_ROUTE_END_ITERATION)]} {
   set route_end_iteration $::env(FLOW_ROUTE_END_ITERATION)
 }
@@ -350,19 +359,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 progress "routed in detail"
 
-# Repair the antennas that the route left, and route their nets again
-# Diodes go in beside the pins, so each round routes only the nets that
-# gained one. The rounds are bounded, and what is left goes to sign-off.
-global_connect
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  if {![repair_antennas -iterations 1]} {
-    break
-  }
-  global_connect
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-  progress "antenna round $round routed"
-}
+# Leave the antennas to sign-off
+# A trial on run F4's route repaired them after the route: one round of
+# repair_antennas took the antenna nets from 282 to 35, but the reroute of
+# their nets took the router's violations from 16,864 to 37,259, so the ECO
+# does not repair antennas. The detailed-route stage repairs them on the
+# global route before it routes.
 
 # Count the router's markers and the antenna violations left
 # The count comes from the router, since its report lists at most 10,000
