@@ -213,6 +213,13 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.030 after the tree; -1.416 at global route
      - not measured
      - F5: the detailed route to iteration 16 and the routed ECO
+   * - F7
+     - cbbf3a1
+     - F4's stages to ``grepair``; detailed route to iteration 12 (1,067 violations); routed ECO (flow 102d44b): 553 cells, 312 resized, route to iteration 6 (1,958 violations); fill, GDS, views and the full sign-off: SIGNOFF OPEN, 22 checks passed, 512 shorts, 266 DRC markers, 89 LVS shorts, 279 antenna nets
+     - -2.752 routed before the ECO; -3.443 after it
+     - -0.310 before the ECO; ``func`` met after it, -0.188 in ``shift`` and ``capture`` (fast)
+     - 2.774 routed
+     - F7: the routed ECO and the third sign-off
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first
