@@ -143,7 +143,7 @@ foreach net [$block getNets] {
 }
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 progress "noted [dict size $pins_before] nets"
 
@@ -245,14 +245,29 @@ progress "repaired slew and capacitance"
 # -1.95 to -3.71 ns. On run F4's route sizing alone left five endpoints, which
 # the second repair closed with 14 buffers. The bound stops a run that
 # strings rebuffer chains within minutes.
+# FLOW_ECO_SETUP_BUFFERING=0 leaves out the buffering pass for a trial.
+proc stamp {label} {
+  set line "estimate after $label"
+  foreach {name scene side} {setup slow max hold_fast fast min} {
+    append line [format " %s WNS %.3f" $name [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]
+  }
+  progress $line
+}
+stamp "repair_design"
 set setup_passes 1000
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-progress "repaired setup by sizing"
-repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
-progress "repaired setup"
+stamp "setup repair by sizing"
+set setup_buffering 1
+if {[info exists ::env(FLOW_ECO_SETUP_BUFFERING)]} {
+  set setup_buffering $::env(FLOW_ECO_SETUP_BUFFERING)
+}
+if {$setup_buffering} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
+  stamp "setup repair with buffers"
+}
 repair_timing -hold -hold_margin $hold_margin
-progress "repaired hold"
+stamp "hold repair"
 
 # Free the new and resized cells and legalize them
 set new_cells 0
@@ -268,8 +283,33 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Give a resized cell that legalization moved far its old size and place back
+# Its repair was judged where it stood, and its wires were built there. Of
+# the 316 cells resized in the trial on run F4's route, 167 moved, one by
+# 82 um. The old size fitted its old place, so a second legalization finds
+# room for it there.
+set eco_max_move [expr {round(10.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set reverted 0
+dict for {name cell} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [lindex $cell 1] eq [[$inst getMaster] getName]} continue
+  lassign [lindex $cell 2] x y
+  lassign [$inst getLocation] new_x new_y
+  if {abs($new_x - $x) + abs($new_y - $y) > $eco_max_move} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $cell 1]]
+    $inst setLocation $x $y
+    $inst setOrient [lindex $cell 3]
+    incr reverted
+    incr resized_cells -1
+  }
+}
+if {$reverted} {
+  detailed_placement
+  stamp "$reverted resized cells kept their old size"
+}
 check_placement -verbose
-progress "placed $new_cells new and $resized_cells resized cells"
+progress "placed $new_cells new and $resized_cells resized cells, $reverted reverted"
 
 # Give the other cells their status back
 dict for {name cell} $cells_before {
