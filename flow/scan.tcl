@@ -108,6 +108,44 @@ foreach {port clock chain} $chains {
 }
 puts "scan: [expr {[llength $chains] / 3}] chains stitched, scan_en drives [llength [$scan_enable getITerms]] SCE pins"
 
+# Buffer the chain ports
+# Each chain's ends meet a cell at the pin, so the shift and capture hold
+# repair sees the path it will have at sign-off. Run F7's routed ECO buffered
+# them only after that repair, and scan_in[4] then missed hold by 0.188 ns.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc buffer_chain_port {name} {
+  global block core row_height port_buffer_master
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set stem [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block $port_buffer_master ${stem}_port_buffer]
+  set buffered [odb::dbNet_create $block ${stem}_port_net]
+  [$buffer findITerm A] connect $net
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+  }
+  [$buffer findITerm X] connect $buffered
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 4 * $row_height), [$core xMax] - 4 * $row_height)}]
+  $buffer setLocation $x [expr {[$core yMin] + 4 * $row_height}]
+  $buffer setPlacementStatus PLACED
+}
+foreach {port clock chain} $chains {
+  buffer_chain_port "scan_in\[$port\]"
+  buffer_chain_port "scan_out\[$port\]"
+}
+global_connect
+puts "scan: [expr {2 * [llength $chains] / 3}] chain ports buffered"
+
 # Buffer the scan enable at its port
 # The RTL leaves scan_en unused, so placement found no load to buffer. With a
 # cell between the port and the SCE pins, the clock-tree stage's repair
@@ -130,7 +168,13 @@ foreach iterm [$sce_net getITerms] {
 
 # Trace every chain from its ports through the database
 foreach {port clock chain} $chains {
-  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set input_buffer [$block findInst "scan_in_${port}_port_buffer"]
+  set output_buffer [$block findInst "scan_out_${port}_port_buffer"]
+  if {[[$input_buffer findITerm A] getNet] ne [[$block findBTerm "scan_in\[$port\]"] getNet] ||
+      [[$output_buffer findITerm X] getNet] ne [[$block findBTerm "scan_out\[$port\]"] getNet]} {
+    error "scan: chain $port has a port buffer off its pin"
+  }
+  set net [[$input_buffer findITerm X] getNet]
   set traced 0
   while {1} {
     set loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? [$iterm getInst] : [continue]}}]
@@ -141,7 +185,7 @@ foreach {port clock chain} $chains {
     incr traced
     set net [[[lindex $loads 0] findITerm Q] getNet]
   }
-  if {$traced != [llength $chain] || [[$block findBTerm "scan_out\[$port\]"] getNet] ne $net} {
+  if {$traced != [llength $chain] || [[$output_buffer findITerm A] getNet] ne $net} {
     error "scan: chain $port traced $traced of [llength $chain] flops without reaching scan_out\[$port\]"
   }
 }
