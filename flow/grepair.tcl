@@ -92,6 +92,14 @@ foreach net [$block getNets] {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Keep the clock nets on Metal4 and Metal5
+# On Metal2 and Metal3, at 62 to 70% usage, the second route detoured clock
+# nets: on run F8's rebuild two clock-tree nets grew to 0.62 and 0.67 pF and
+# hold read -3.111 ns at the fast corner (u_overlap.g_held, 4.4 ns of clock
+# latency). Metal4 and Metal5 run at 37 to 43%.
+set second_route_clock_layers {Metal4 Metal5}
+set_routing_layers -signal [join $signal_layers -] -clock [join $second_route_clock_layers -]
 file delete -force $build_dir/reports/grepair_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/grepair_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $route_congestion_iterations
