@@ -52,7 +52,7 @@ signoff: views
 	python3 scripts/ir_report.py build/signoff/irec/ir || status=1; \
 	python3 scripts/scan_shift_sim.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.txt \
 	  --work $(FLOW_BUILD)/scan_sim_final || status=1; \
-	python3 scripts/clock_report.py $(FLOW_BUILD)/6_final.odb || status=1; \
+	python3 scripts/clock_report.py $(FLOW_BUILD)/6_final.odb --spef $(FLOW_BUILD)/views/irec_slow.spef || status=1; \
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb || status=1; \
 	python3 scripts/four_state_sim.py --work $(CHECK_BUILD)/four_state || status=1; \
 	python3 scripts/check_fetch_stages.py $(FLOW_BUILD)/1_synth.v --work $(CHECK_BUILD)/fetch_stages || status=1; \

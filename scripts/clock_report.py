@@ -96,7 +96,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_REPORT_ROOT)/constraints/irec_func.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+  read_spef -corner slow $::env(CLOCK_REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Tell registers and macros from the tree's cells
 proc is_sink {inst} {
@@ -243,9 +247,11 @@ def run_openroad(script_text, database, extra=None):
     return result.stdout.splitlines()
 
 
-def measure(database):
-    print(f"clock_report: measuring {database} at the slow corner", flush=True)
-    return [line.split()[1:] for line in run_openroad(MEASURE, database) if line.startswith("measure: ")]
+def measure(database, spef):
+    source = f"the extracted wires of {spef}" if spef else "placement estimates"
+    print(f"clock_report: measuring {database} at the slow corner on {source}", flush=True)
+    extra = {"CLOCK_REPORT_SPEF": os.path.abspath(spef)} if spef else None
+    return [line.split()[1:] for line in run_openroad(MEASURE, database, extra) if line.startswith("measure: ")]
 
 
 def plant_late_sink(database, work, port):
@@ -272,6 +278,7 @@ def main():
     parser.add_argument("--report", help="report file, by default reports/clock_report.rpt beside the measured one")
     parser.add_argument("--fault", choices=["late_sink"],
                         help="delay one port register's clock in a copy of the database and expect the check to fail")
+    parser.add_argument("--spef", help="slow-corner SPEF of a routed database; without it the wires are placement estimates")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "clock_report"),
                         help="folder for the faulted copy and its report")
     arguments = parser.parse_args()
@@ -292,7 +299,10 @@ def main():
     cells = {}
     port_registers = {}
     macro_registers = {}
-    for fields in measure(database):
+    if arguments.spef and not os.path.isfile(arguments.spef):
+        print(f"clock_report: ERROR no SPEF file {arguments.spef}", flush=True)
+        sys.exit(2)
+    for fields in measure(database, arguments.spef):
         if fields[0] == "sink":
             clock, kind, time, branch, name = fields[1], fields[2], float(fields[3]), fields[4], " ".join(fields[5:])
             latency.setdefault(clock, {})[name] = time
@@ -309,7 +319,7 @@ def main():
         elif fields[0] == "macro_port":
             macro_registers.setdefault(fields[1], set()).add(" ".join(fields[2:]))
 
-    lines = []
+    lines = [f"parasitics: {os.path.basename(arguments.spef) if arguments.spef else 'placement estimates'}", ""]
     failed = []
 
     # Check that a tree was built
