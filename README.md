@@ -37,6 +37,16 @@ drc, lvs, slack, clocks and electrical stay open, each with its figure in
 about 2,000 router violations, and the ECO repaired hold but made setup
 worse (its repair rests on wire estimates that the routes exceed).
 
+Run F8 (record F8, G9 and G10) rebuilt the same RTL from an empty build folder
+on a replaced machine. It did not repeat F4's figures (placed setup -0.257
+ns against -0.180 ns, 94 overflows at the first global route), and it
+showed that the repair stage's second global route detours clock nets:
+hold -3.111 ns at the fast corner after that route. The second route now
+keeps the clock nets on Metal4 and Metal5 (commit 97f2b68), which took hold
+to -1.223 ns; the rest comes from clock-tree nets that join a macro channel
+to the band over the macros. Its detailed route was still running when this was written. The figures below are still
+F7's, and no sign-off ran on F8.
+
 Closed (run F7 unless named):
 
 * every bench run passes on the RTL with coverage (lines 99.4%, branches
@@ -63,7 +73,9 @@ Closed (run F7 unless named):
   power on the power virus is 148.1 mW at the typical corner;
 * the clock tree gives 2.774 ns of insertion delay at most (limit 3.0 ns)
   and 0.277 ns of skew at the port registers, and leads the macros by 0.279
-  to 0.505 ns (the project's clock report on `6_final.odb`);
+  to 0.505 ns (the project's clock report on `6_final.odb`, with placement
+  estimates of the wires, not the routed ones: the report read no SPEF
+  until commit 1e4a8e7, and F8 found routed clock detours, see Open);
 * the shift simulation of the final netlist passes through all 24 chains;
   the floorplan check, the four-state simulation and the fetch-stage check
   pass;
@@ -93,6 +105,20 @@ Open (run F7, in `signoff/pending`):
 * electrical: 319 slew and 177 capacitance misses at the slow corner (worst
   1,159 fF on an ECO buffer);
 * clocks: 405 ps of clock slew against 150 ps on 23 of 22,934 clock pins;
+* the clock tree builder clusters sinks across the macro columns: in F8,
+  gate-feed nets that join the east column's upper channel to the band
+  (0.43 and 0.52 pF at global route) clock a smoother register 1.2 ns late,
+  and hold misses by 1.223 ns after the repair stage. A root for each
+  channel's sinks at its mouth (run G10) cut hold's total after the repair
+  stage from -305.9 to -26.0 ns but not its worst path, and took the tree's
+  insertion delay to 3.046 ns, so it was not adopted;
+* a rebuild on another machine does not repeat earlier figures (F8 against
+  F4), and a full pass from an empty build takes longer than one working
+  session: about 1.3 hours to the repair stage, 3.3 hours of detailed
+  route to iteration 12, an hour of ECO and 40 minutes of sign-off;
+* OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
+  inside this design's repair, so the repair stage must route the whole
+  design again (tool fault, record F8);
 * the stages before the ECO still estimate wires with nominal capacitance at
   both corners, about 0.8 ns optimistic on F4's worst path; a pass with
   scaled estimates in every stage (F6) made the global route far worse, so
@@ -124,8 +150,8 @@ Figures come from the runs and commits named in each row; the run records in
 | Outline | 2:1, 54% at the floorplan | 3,243 x 1,621 um, 54.0% | F1, cbbf3a1 |
 | Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.180 ns (TNS -0.358) | F4, flow 623faf9 |
 | Density after placement | band and corridor about 55 to 60% | band 58.1%, corridor 58.3%, channels 50.7 to 57.4% | F4, flow 623faf9 |
-| Clock insertion delay | at most 3.0 ns | 2.774 ns max, 2.387 ns mean (routed) | F7, clock report on `6_final.odb` |
-| Port-register skew | at most 0.5 ns | 0.277 ns (routed) | F7, clock report on `6_final.odb` |
+| Clock insertion delay | at most 3.0 ns | 2.774 ns max, 2.387 ns mean, on placement estimates of the final database (routed wires not read) | F7, clock report on `6_final.odb` |
+| Port-register skew | at most 0.5 ns | 0.277 ns, on placement estimates | F7, clock report on `6_final.odb` |
 | Setup and hold after the tree | met | setup -0.006 ns, hold +0.028 ns (fast) | F4, flow 623faf9 |
 | Global route overflow | none, timing kept | 83 overflows after the repair stage (73 on the first route; adjustments 0.5, 0.35, 0.15, 0.15); setup -1.807 ns (TNS -138.2) and hold -0.620 ns after the repair stage | F4 stages, kept by F7, flow 623faf9 |
 | Detailed route | no violation | 1,067 router violations after iteration 12; 1,958 after the ECO's route; sign-off: 512 shorts, 471 metal-spacing markers | F7, flow 102d44b |
@@ -156,9 +182,9 @@ Figures come from the runs and commits named in each row; the run records in
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`check-floorplan-bad` shows it failing on a moved macro, a pin on the wrong edge and an overfull channel) |
 | `make four-state` | Icarus simulation from unknown flip-flops: no control output unknown after reset (`four-state-bad` shows it failing) |
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
-| `make scan scan-sim` | stitches the 24 scan chains by location and shifts patterns through each of them in simulation |
-| `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead (`clock-report-bad` shows it failing on a late register) |
-| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked, the changed nets routed again with the router bounded to iteration 6), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f7_route.png` is F7's) |
+| `make scan scan-sim` | stitches the 24 scan chains by location, with a buffer at each chain port, and shifts patterns through each of them in simulation |
+| `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
+| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, the changed nets routed again with the router bounded to iteration 6), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f7_route.png` is F7's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
