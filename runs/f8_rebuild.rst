@@ -1,5 +1,5 @@
-F8, G9 and G10: the rebuild on a new machine, clock detours and routability
-===========================================================================
+F8 and G9 to G11: the rebuild on a new machine, clock detours and routability
+=============================================================================
 
 Run F8 rebuilds the frozen RTL (commit cbbf3a1) from an empty build folder
 on a replaced machine, with the flow of run F7 up to the repair at global
@@ -106,6 +106,43 @@ the changed nets (as in the ECO), the repair ran (setup +0.001 ns, hold
 net. OpenROAD's incremental global route cannot serve this stage in the
 installed version.
 
+What the repair stage leaves
+----------------------------
+
+After F8's second global route (clock nets on Metal4 and Metal5), 514
+endpoints miss setup at the slow corner on the global route's parasitics.
+By register family:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Registers
+   * - 207
+     - ``u_overlap.g_operand[*].value``, the horizontal-edge operands read from the macroblock buffers
+   * - 51
+     - ``u_overlap.beat_data``, the output beat read from the buffers
+   * - 57, 50, 32
+     - ``u_pred.above_row_q``, ``u_pred.column_q``, ``u_pred.p_lane_q``
+   * - 40
+     - ``u_overlap.occupied``
+   * - 77
+     - others
+
+The worst paths start at registers that drive long nets with no buffer
+left in front of them: ``u_overlap.read_select[0][13]`` drives 0.76 pF
+(slew 4.7 ns, 3.1 ns of delay) and the inverter after it another 3.7 ns;
+in the predictor, ``u_pred.u_iscan.rd_coef[14]`` drives 0.33 pF with a
+slew of 2.1 ns. The stage repairs slew and capacitance on the first route (616
+slew and 207 capacitance misses before the repair; the count right after
+it is not reported), and the second route lengthens nets again and leaves
+299 slew and 117 capacitance misses, about two thirds of them within 1.3 times the limit.
+Nothing repairs them before the detailed route; the ECO does so after it.
+The smoother's operand and beat reads gather from the 7,680 buffer
+registers, which placement spreads over about 1.5 by 1.6 mm of the east
+half of the die (band, corridor and the east column's channels), so their
+selects and data cross that area in one cycle.
+
 G9: routability-driven global placement
 ---------------------------------------
 
@@ -202,6 +239,40 @@ channel to the band; upper levels of the register tree span the die as
 well. G10 is not adopted; its change to the clock-tree stage is kept as
 ``g10_channel_roots.diff``.
 
+G11: slew and capacitance margins in the repair stage
+-----------------------------------------------------
+
+G11 repeats F8's repair stage from the same first route (3 threads, the
+stage script of commit 97f2b68 run from a scratch folder) with
+``repair_design -slew_margin 30 -cap_margin 30``, so that nets lengthened by
+up to 30% in the second route stay within the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the second global route
+     - F8
+     - G11
+   * - repair cells
+     - 1,339
+     - 1,550
+   * - slew / capacitance misses
+     - 299 / 117
+     - 222 / 61
+   * - overflow in the regions
+     - 119
+     - 163
+   * - setup, slow (ns)
+     - -2.795 (TNS -369.3)
+     - -2.937 (TNS -273.7)
+   * - hold, fast (ns)
+     - -1.223 (TNS -305.9)
+     - -1.182 (TNS -404.0)
+
+The margins removed a quarter of the slew and half of the capacitance
+misses but added overflow, and neither setup nor hold improved at its
+worst. G11 is not adopted.
+
 F8's detailed route
 -------------------
 
@@ -238,4 +309,4 @@ What was not run
 
 - F8's ECO, fill, GDS, views and sign-off: the detailed route alone takes
   about 3.3 hours, and the session ended first.
-- No stage after the global route ran on G9 or G10.
+- No stage after the global route ran on G9, G10 or G11.

@@ -226,21 +226,28 @@ Clock-tree and scan runs on the placed database of P3:
      - -1.884 placed; -6.959 at global route; -13.778 after ``grepair``
      - -0.843 at global route; -1.234 after ``grepair``
      - not measured
-     - F8, G9 and G10: the rebuild on a new machine, clock detours and routability
+     - F8 and G9 to G11: the rebuild on a new machine, clock detours and routability
    * - F8
      - cbbf3a1
      - empty build on a replaced machine, flow of F7 to ``grepair`` (placed setup -0.257 ns, 94 overflows at the first global route: F4's figures not repeated); second global route with clock nets on Metal4 and Metal5 (flow 97f2b68): 119 overflows in the regions: detailed route started, see the record
      - -0.257 placed; -4.831 at global route; -2.795 after ``grepair``
      - -0.549 at global route; -1.223 after ``grepair`` (-3.111 with clock nets on every layer)
      - not measured
-     - F8, G9 and G10: the rebuild on a new machine, clock detours and routability
+     - F8 and G9 to G11: the rebuild on a new machine, clock detours and routability
    * - G10
      - cbbf3a1
      - empty build, flow 97f2b68 with a clock root at each channel's mouth (``runs/g10_channel_roots.diff``); tree insertion 3.046 ns (over 3.0); first global route 25 overflows in the regions; after ``grepair`` 114
      - -0.028 after the tree; -3.679 at global route; -3.410 after ``grepair``
      - +0.035 after the tree; -1.370 at global route; -1.219 after ``grepair`` (TNS -26.0)
      - 3.046 after the tree (placement estimates)
-     - F8, G9 and G10: the rebuild on a new machine, clock detours and routability
+     - F8 and G9 to G11: the rebuild on a new machine, clock detours and routability
+   * - G11
+     - cbbf3a1
+     - F8's first global route; repair stage with 30% slew and capacitance margins: 1,550 cells, 222 slew and 61 capacitance misses after the second route (F8: 299 and 117), 163 overflows in the regions (F8: 119)
+     - -2.937 after ``grepair`` (TNS -273.7)
+     - -1.182 after ``grepair`` (TNS -404.0)
+     - not measured
+     - F8 and G9 to G11: the rebuild on a new machine, clock detours and routability
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

@@ -37,7 +37,7 @@ drc, lvs, slack, clocks and electrical stay open, each with its figure in
 about 2,000 router violations, and the ECO repaired hold but made setup
 worse (its repair rests on wire estimates that the routes exceed).
 
-Run F8 (record F8, G9 and G10) rebuilt the same RTL from an empty build folder
+Run F8 (record F8 and G9 to G11) rebuilt the same RTL from an empty build folder
 on a replaced machine. It did not repeat F4's figures (placed setup -0.257
 ns against -0.180 ns, 94 overflows at the first global route), and it
 showed that the repair stage's second global route detours clock nets:
@@ -116,6 +116,12 @@ Open (run F7, in `signoff/pending`):
   F4), and a full pass from an empty build takes longer than one working
   session: about 1.3 hours to the repair stage, 3.3 hours of detailed
   route to iteration 12, an hour of ECO and 40 minutes of sign-off;
+* after the repair stage's second global route, 514 endpoints miss setup
+  on the route's parasitics in F8, most of them reads from the smoother's
+  macroblock buffers (7,680 registers spread over about 1.5 by 1.6 mm) and
+  the predictor's column and above-row registers, and the second route
+  leaves 299 slew and 117 capacitance misses that nothing repairs before
+  the detailed route (record F8);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
   inside this design's repair, so the repair stage must route the whole
   design again (tool fault, record F8);
