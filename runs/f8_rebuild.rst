@@ -286,7 +286,18 @@ The router's counts against F5's on F4's placement::
            1          55,870          53,533
            2          52,004          50,686
            3          13,081          13,340
-DROUTE_TABLE
+           4           8,871           9,283
+           5           6,888           7,238
+           6           5,714           6,506
+           7           4,894           5,762
+           8           4,003           4,993
+           9           3,184           4,078
+
+Iteration 10 was still running at the end of the session, so the stage
+wrote no database and no DRC report. F8's route follows F5's course about
+one iteration behind (iterations 8 and 9 took about 25 minutes each, with
+G10 and G11 sharing the machine for part of the time). The clock layers of
+the second route did not make it converge faster.
 
 Other changes of this session
 -----------------------------

@@ -229,7 +229,7 @@ Clock-tree and scan runs on the placed database of P3:
      - F8 and G9 to G11: the rebuild on a new machine, clock detours and routability
    * - F8
      - cbbf3a1
-     - empty build on a replaced machine, flow of F7 to ``grepair`` (placed setup -0.257 ns, 94 overflows at the first global route: F4's figures not repeated); second global route with clock nets on Metal4 and Metal5 (flow 97f2b68): 119 overflows in the regions: detailed route started, see the record
+     - empty build on a replaced machine, flow of F7 to ``grepair`` (placed setup -0.257 ns, 94 overflows at the first global route: F4's figures not repeated); second global route with clock nets on Metal4 and Metal5 (flow 97f2b68): 119 overflows in the regions: detailed route 102,499 violations after iteration 0, 4,078 after iteration 9 (F5: 3,184), stopped in iteration 10 by the end of the session, no database saved
      - -0.257 placed; -4.831 at global route; -2.795 after ``grepair``
      - -0.549 at global route; -1.223 after ``grepair`` (-3.111 with clock nets on every layer)
      - not measured

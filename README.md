@@ -37,15 +37,17 @@ drc, lvs, slack, clocks and electrical stay open, each with its figure in
 about 2,000 router violations, and the ECO repaired hold but made setup
 worse (its repair rests on wire estimates that the routes exceed).
 
-Run F8 (record F8 and G9 to G11) rebuilt the same RTL from an empty build folder
-on a replaced machine. It did not repeat F4's figures (placed setup -0.257
+Run F8 (record F8 and G9 to G11) rebuilt the same RTL from an empty build
+folder on a replaced machine. It did not repeat F4's figures (placed setup -0.257
 ns against -0.180 ns, 94 overflows at the first global route), and it
 showed that the repair stage's second global route detours clock nets:
 hold -3.111 ns at the fast corner after that route. The second route now
 keeps the clock nets on Metal4 and Metal5 (commit 97f2b68), which took hold
 to -1.223 ns; the rest comes from clock-tree nets that join a macro channel
-to the band over the macros. Its detailed route was still running when this was written. The figures below are still
-F7's, and no sign-off ran on F8.
+to the band over the macros. Its detailed route reached 4,078 router
+violations after iteration 9 (F5: 3,184) and was stopped in iteration 10
+by the end of the session, with no database saved. The figures below are still F7's, and no sign-off ran on
+F8.
 
 Closed (run F7 unless named):
 
@@ -129,10 +131,11 @@ Open (run F7, in `signoff/pending`):
   both corners, about 0.8 ns optimistic on F4's worst path; a pass with
   scaled estimates in every stage (F6) made the global route far worse, so
   it was not adopted;
-* the second global route of the repair stage detours clock nets round the
-  outer lanes (capture latency +0.7 ns on `u_ovl_ram_1`'s channel
-  registers), and the stage does not time hold again after it; the ECO
-  now repairs the resulting `func` hold misses;
+* the second global route of the repair stage detoured clock nets (F4:
+  capture latency +0.7 ns on `u_ovl_ram_1`'s channel registers; F8: hold
+  -3.111 ns); since commit 97f2b68 it keeps them on Metal4 and Metal5, but
+  the stage still does not repair hold after that route, which the ECO
+  does (no pass with the change has reached the ECO yet);
 * the design is 2.9 times the planned 31,000 cells (3.3 times the planned
   cell area), so the core is 3,243 x 1,621 um instead of the planned 2,460
   x 1,230 um, and the logic also fills the macro channels (design review
