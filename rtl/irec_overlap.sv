@@ -238,6 +238,14 @@ module irec_overlap (
   logic         read_last_held;
   logic [15:0]  read_tag;
 
+  // Merge stage of the read port
+  logic         merge_stream;
+  logic [3:0]   merge_operand;
+  logic         merge_last_held;
+  logic [15:0]  merge_tag;
+  logic [47:0]  merge_select [2];
+  logic [79:0]  partial [7];
+
   // Horizontal edge engine
   logic [5:0]   engine_ops;
   logic [5:0]   engine_pending;
@@ -270,7 +278,7 @@ module irec_overlap (
   logic         write_word;
 
   // Buffer ports
-  logic [1:0][79:0]         buffer_read;
+  logic [1:0][2:0][79:0]    buffer_read;
   logic [1:0][19:0]         buffer_neighbor;
   logic [1:0][319:0]        buffer_word;
 
@@ -367,8 +375,8 @@ module irec_overlap (
     end
   end
 
-  // Hold the read port while the beat it fetched waits for the formatter
-  assign read_free = !read_stream || !beat_valid || beat_ready;
+  // Stall both read stages while the beat in the merge stage waits for the formatter
+  assign read_free = !merge_stream || !beat_valid || beat_ready;
 
   assign engine_reading = engine_ops != 6'd0;
   assign engine_source = edge_source(engine_op, engine_step);
@@ -422,9 +430,9 @@ module irec_overlap (
                                       engine_pending == 6'd0) &&
                        (stream_held || group_closed ||
                         right_progress >= (right_fieldtx ? need_field : need_frame));
-  assign stream_capture = read_stream && (!beat_valid || beat_ready);
+  assign stream_capture = merge_stream && (!beat_valid || beat_ready);
 
-  // Address the read port one cycle ahead of its data
+  // Address the read port two cycles ahead of its data
   always_comb begin
     if (engine_reading)
       read_source = engine_source;
@@ -483,7 +491,7 @@ module irec_overlap (
   // Keep the old held lines until their last beat has been captured
   logic         held_full;
 
-  assign held_full = held_state == HELD_FULL && !read_last_held;
+  assign held_full = held_state == HELD_FULL && !read_last_held && !merge_last_held;
 
   always_comb begin
     // Start the next macroblock group in the cycle of the last beat
@@ -569,12 +577,12 @@ module irec_overlap (
       assign lines[s] = {edge_columns, body};
     end
 
-    // Read through one-hot selects
+    // Read through one-hot selects, one result for every 16 slots
     always_comb begin
       buffer_read[b] = '0;
       buffer_neighbor[b] = '0;
       for (int s = 0; s < 48; s++) begin
-        buffer_read[b] = buffer_read[b] | (read_select[b][s] ? lines[s] : 80'd0);
+        buffer_read[b][s / 16] = buffer_read[b][s / 16] | (read_select[b][s] ? lines[s] : 80'd0);
         buffer_neighbor[b] = buffer_neighbor[b] | (neighbor_select[s] ? lines[s][79:60] : 20'd0);
       end
     end
@@ -583,13 +591,22 @@ module irec_overlap (
                                          {lines[46], lines[38], lines[29], lines[28]};
   end
 
+  // Read of the held lines
+  logic [79:0] held_read;
+
+  always_comb begin
+    held_read = '0;
+    for (int e = 0; e < 8; e++)
+      held_read = held_read | (read_held_select[e] ? held[e] : 80'd0);
+  end
+
   // Read data
   logic [79:0] read_data;
 
   always_comb begin
-    read_data = buffer_read[0] | buffer_read[1];
-    for (int e = 0; e < 8; e++)
-      read_data = read_data | (read_held_select[e] ? held[e] : 80'd0);
+    read_data = '0;
+    for (int g = 0; g < 7; g++)
+      read_data = read_data | partial[g];
   end
 
   // Row pipeline control
@@ -717,7 +734,7 @@ module irec_overlap (
       // Fill a slot with its row and free it once its beat has left the read port
       for (int b = 0; b < 2; b++) begin
         occupied[b] <= (occupied[b] | (store_row ? store_select[b] : 48'd0)) &
-                       ~(stream_capture ? read_select[b] : 48'd0);
+                       ~(stream_capture ? merge_select[b] : 48'd0);
       end
 
       // Free the held lines once they are in the SRAM
@@ -853,9 +870,9 @@ module irec_overlap (
       if (read_free) begin
         read_stream <= stream_read;
         read_last_held <= stream_read && group_beat == 6'd7;
+        for (int k = 0; k < 4; k++)
+          read_operand[k] <= engine_read && engine_step == 2'(k);
       end
-      for (int k = 0; k < 4; k++)
-        read_operand[k] <= engine_read && engine_step == 2'(k);
     end
   end
 
@@ -873,6 +890,61 @@ module irec_overlap (
       read_tag <= tag_of(group_beat, group_column, above_intra, group_intra);
   end
 
+  // Merge stage control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_stream <= 1'b0;
+      merge_operand <= 4'd0;
+      merge_last_held <= 1'b0;
+    end else if (read_free) begin
+      merge_stream <= read_stream;
+      merge_operand <= read_operand;
+      merge_last_held <= read_last_held;
+    end
+  end
+
+  // Partial results of the read port
+  // Register the read in seven groups, three per buffer and the held lines, so that the slot
+  // wires and the final OR each have a cycle of their own.
+  logic             merge_load;
+  logic [6:0][79:0] group_read;
+
+  assign merge_load = read_free && (read_stream || read_operand != 4'd0);
+  assign group_read = {held_read, buffer_read[1], buffer_read[0]};
+
+  for (genvar g = 0; g < 7; g++) begin : g_partial
+    logic        partial_clk;
+    logic [79:0] value;
+
+    irec_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (merge_load),
+      .test_mode(test_mode),
+      .gclk     (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk)
+      value <= group_read[g];
+
+    assign partial[g] = value;
+  end
+
+  // Slots and tag of the beat in the merge stage
+  logic merge_clk;
+
+  irec_clock_gate u_merge_gate (
+    .clk      (clk),
+    .enable   (read_free && read_stream),
+    .test_mode(test_mode),
+    .gclk     (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    for (int b = 0; b < 2; b++)
+      merge_select[b] <= read_select[b];
+    merge_tag <= read_tag;
+  end
+
   // Operands of the engine
   for (genvar k = 0; k < 4; k++) begin : g_operand
     logic        operand_clk;
@@ -880,7 +952,7 @@ module irec_overlap (
 
     irec_clock_gate u_gate (
       .clk      (clk),
-      .enable   (read_operand[k]),
+      .enable   (merge_operand[k]),
       .test_mode(test_mode),
       .gclk     (operand_clk)
     );
@@ -902,7 +974,7 @@ module irec_overlap (
     end else begin
       if (engine_read && engine_step == 2'd3)
         operand_op <= engine_op;
-      operand_ready <= read_operand[3];
+      operand_ready <= merge_operand[3];
       if (operand_ready)
         write_op <= operand_op;
       write_step <= {write_step[2:0], operand_ready};
@@ -954,7 +1026,7 @@ module irec_overlap (
 
   always_ff @(posedge beat_clk) begin
     beat_data <= read_data;
-    beat_tag <= read_tag;
+    beat_tag <= merge_tag;
   end
 
   // Fetch of the held lines
@@ -984,7 +1056,7 @@ module irec_overlap (
         end
         default: begin
           // Refill only after the last held beat has left the read port
-          if ((mb_start && meta_top[start_buffer]) || (stream_capture && read_last_held))
+          if ((mb_start && meta_top[start_buffer]) || (stream_capture && merge_last_held))
             held_state <= HELD_EMPTY;
         end
       endcase
@@ -1064,6 +1136,7 @@ module irec_overlap (
   end
 
   assign idle = !picture_open && !row_valid && !edge_valid && !store_valid && !beat_valid &&
-                !read_stream && !group_active && job_pending == 2'b00 && fetch_pipe == 5'd0;
+                !read_stream && !merge_stream && !group_active && job_pending == 2'b00 &&
+                fetch_pipe == 5'd0;
 
 endmodule
