@@ -13,6 +13,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep the clock nets on Metal4 and Metal5
+# Run F9's first route, with the clock on every layer, took a smoother read
+# register's clock to 3.76 ns against 2.21 ns at its capture register, and
+# the repair stage's second route had done the same on run F8 (record F8).
+set route_clock_layers {Metal4 Metal5}
+set_routing_layers -signal [join $signal_layers -] -clock [join $route_clock_layers -]
+
 # Route and save
 # Stop the overflow iterations after a bounded number, so a congested run
 # still ends with its overflow report by layer and its congested regions.
