@@ -91,7 +91,7 @@ refused with ``pslverr`` and does no harm.
 Test
 ----
 
-Scan is mux-D with 24 chains: 23 on ``clk_core`` and one on ``pclk``
+Scan is mux-D with 25 chains: 24 on ``clk_core`` and one on ``pclk``
 (``scan_in[15]`` to ``scan_out[15]``), each of at most 1,000 flops. Hold ``test_mode`` high in both test modes and
 ``scan_en`` high to shift. ``test_mode`` opens every clock gate and takes
 both asynchronous resets straight from their pins.

@@ -217,13 +217,13 @@ unless the table says otherwise.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 24
+     - 25
      - shift clock
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 25
      - shift clock
      - south
      - scan chain outputs; tied low in the RTL, driven after scan insertion

@@ -55,15 +55,15 @@ set supply_pin_fractions {0.1 0.3 0.5 0.7 0.9}
 set supply_pin_length 10.0
 
 # Scan: mux-D replacement now, chains stitched later
-set scan_chains 24
-set scan_chains_by_clock {clk_core 23 pclk 1}
+set scan_chains 25
+set scan_chains_by_clock {clk_core 24 pclk 1}
 set scan_max_length 1000
 set scan_clock_mixing no_mix
 
 # Scan: chain ports and stitching order
 # The test-mode SDCs put the pclk chain on port bit 15.
 set scan_ports_by_clock [dict create \
-  clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17 18 19 20 21 22 23} \
+  clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17 18 19 20 21 22 23 24} \
   pclk {15}]
 set scan_strip_height 20.0
 

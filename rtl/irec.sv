@@ -44,9 +44,9 @@ module irec #(
   // Scan is inserted in the layout flow, which drives scan_out
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic [23:0]  scan_in,
+  input  logic [24:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [23:0]  scan_out
+  output logic [24:0]  scan_out
 );
 
   logic         core_rst_n;

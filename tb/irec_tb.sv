@@ -65,8 +65,8 @@ module irec_tb;
   wire pslverr;
   logic test_mode;
   logic scan_en;
-  logic [23:0] scan_in;
-  wire [23:0] scan_out;
+  logic [24:0] scan_in;
+  wire [24:0] scan_out;
 
   irec dut (.*);
 

@@ -50,8 +50,8 @@ module irec_four_state_tb;
   logic         pslverr;
   logic         test_mode;
   logic         scan_en;
-  logic [23:0]  scan_in;
-  logic [23:0]  scan_out;
+  logic [24:0]  scan_in;
+  logic [24:0]  scan_out;
 
   int failures = 0;
   int core_cycles = 0;
