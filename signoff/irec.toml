@@ -13,24 +13,24 @@ gds = "build/flow/6_final.gds"
 # The chip drops its TopMetal2 grid onto the five TopMetal1 pins of each rail
 # on the north edge. Each point is the centre of one pin's 18 x 10 um box, as
 # the pdn stage of the 18 um straps gives its VDD and VSS bterms (die
-# 3242.88 x 1621.44 um); sign-off feeds a 5 um square at each point, less than
+# 3260.16 x 1630.08 um); sign-off feeds a 5 um square at each point, less than
 # the pin that the chip's vias land on. The pdn stage puts every pin on the strap nearest a
 # tenth, three tenths, half, seven tenths and nine tenths of the width, so
 # read the boxes again whenever synthesis resizes the core.
 [power]
 sources.VDD = [
-  ["TopMetal1", 303.79, 1616.44],
-  ["TopMetal1", 952.39, 1616.44],
-  ["TopMetal1", 1600.99, 1616.44],
-  ["TopMetal1", 2249.59, 1616.44],
-  ["TopMetal1", 2898.19, 1616.44],
+  ["TopMetal1", 305.52, 1625.08],
+  ["TopMetal1", 957.57, 1625.08],
+  ["TopMetal1", 1609.62, 1625.08],
+  ["TopMetal1", 2261.67, 1625.08],
+  ["TopMetal1", 2913.72, 1625.08],
 ]
 sources.VSS = [
-  ["TopMetal1", 326.79, 1616.44],
-  ["TopMetal1", 975.39, 1616.44],
-  ["TopMetal1", 1623.99, 1616.44],
-  ["TopMetal1", 2272.59, 1616.44],
-  ["TopMetal1", 2921.19, 1616.44],
+  ["TopMetal1", 328.52, 1625.08],
+  ["TopMetal1", 980.57, 1625.08],
+  ["TopMetal1", 1632.62, 1625.08],
+  ["TopMetal1", 2284.67, 1625.08],
+  ["TopMetal1", 2936.72, 1625.08],
 ]
 
 # DRC decks
