@@ -159,6 +159,12 @@ for chroma rows 0 and 1 of the macroblock to the right, so 48 rows of one
 macroblock and 42 of the next are held at once. A single buffer of 48 rows
 would therefore stall for good, and the smoother keeps two.
 
+The buffers are read in two cycles. The first registers one result for
+every 16 slots of a buffer and one for the held lines, and the second ORs
+the seven results into the beat for the formatter or into an operand of the
+horizontal edge engine. Both stages stall while the formatter holds off a
+beat, and a slot is freed when its beat enters the output register.
+
 Reconstruction
 --------------
 
@@ -268,7 +274,7 @@ intra. An unavailable neighbor has DC 0 and AC values 0. The neighbors' DC
 values are first rescaled from their macroblock's dcstep to the current one.
 
 * With A and C available: the block is predicted from the top when
-  |C - B| <= |B - A|, and from the left otherwise.
+  ``|C - B| <= |B - A|``, and from the left otherwise.
 * With only A available: from the top. With only C, or with neither: from
   the left.
 
