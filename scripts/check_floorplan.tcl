@@ -334,8 +334,8 @@ dict for {region area} [region_cell_area $regions] {
 
 # Scan plan: chains by clock, length and no clock mixing
 set by_clock_total [tcl::mathop::+ {*}[dict values $scan_chains_by_clock]]
-check scan_chain_count [expr {$scan_chains == 24 && $by_clock_total == $scan_chains \
-  && [dict get $scan_chains_by_clock clk_core] == 23 && [dict get $scan_chains_by_clock pclk] == 1}] \
+check scan_chain_count [expr {$scan_chains == 25 && $by_clock_total == $scan_chains \
+  && [dict get $scan_chains_by_clock clk_core] == 24 && [dict get $scan_chains_by_clock pclk] == 1}] \
   "$scan_chains chains: $scan_chains_by_clock"
 check scan_mixing [expr {$scan_clock_mixing eq "no_mix"}] "clock mixing $scan_clock_mixing"
 check scan_length_setting [expr {$scan_max_length <= 1000}] "at most $scan_max_length flops a chain"

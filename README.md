@@ -24,30 +24,32 @@ in their 200 um channels, and the centre corridor. The placement picture is
 
 ## Status
 
-The RTL is frozen at commit cbbf3a1. The latest full pass is run F7 (RTL
-cbbf3a1, flow and sign-off configuration of commit 102d44b; record F7: the
-routed ECO and the third sign-off). It keeps run F4's stages up to the
-repair at global route, routes in detail to iteration 12, runs the timing
-ECO on the routed database, then fill, the GDS and the views, and
-`make signoff` ran the full `signoff run` in every mode (`func`, `shift`,
-`capture`) at the slow, typical and fast corners and the project's own
-scripts. The verdict is SIGNOFF OPEN: 22 checks pass; routing, antenna,
-drc, lvs, slack, clocks and electrical stay open, each with its figure in
-`signoff/pending`. The design is not signed off. The route still leaves
-about 2,000 router violations, and the ECO repaired hold but made setup
-worse (its repair rests on wire estimates that the routes exceed).
+The RTL was frozen at commit cbbf3a1. Two changes came after the freeze,
+each with the report that called for it: commit d6e51ba reads the
+smoother's line buffers in two cycles (after global route, 258 of the 514
+setup misses of run F8 and the worst path of every F9 report were that
+read), and commit 3e19974 adds a 25th scan chain with its ports, because
+the new read's 662 flops would put 1,023 flops on each of 23 chains. The
+bench, coverage and mutant checks pass on the new RTL.
 
-Run F8 (record F8 and G9 to G11) rebuilt the same RTL from an empty build
-folder on a replaced machine. It did not repeat F4's figures (placed setup -0.257
-ns against -0.180 ns, 94 overflows at the first global route), and it
-showed that the repair stage's second global route detours clock nets:
-hold -3.111 ns at the fast corner after that route. The second route now
-keeps the clock nets on Metal4 and Metal5 (commit 97f2b68), which took hold
-to -1.223 ns; the rest comes from clock-tree nets that join a macro channel
-to the band over the macros. Its detailed route reached 4,078 router
-violations after iteration 9 (F5: 3,184) and was stopped in iteration 10
-by the end of the session, with no database saved. The figures below are still F7's, and no sign-off ran on
-F8.
+The latest full sign-off is still run F7's (RTL cbbf3a1, flow and sign-off
+configuration of commit 102d44b; record F7: the routed ECO and the third
+sign-off). `make signoff` ran the full `signoff run` in every mode (`func`,
+`shift`, `capture`) at the slow, typical and fast corners and the project's
+own scripts on its routed database. The verdict is SIGNOFF OPEN: 22 checks
+pass; routing, antenna, drc, lvs, slack, clocks and electrical stay open,
+each with its figure in `signoff/pending`. The design is not signed off.
+
+Since F7 (records F8 and F9, G12 and G13), the global route keeps the
+clock nets on Metal4 and Metal5 in both of its passes (commits 97f2b68
+and 74ac779), which took hold after the repair stage from -1.223 ns (F8)
+to -0.239 ns (F9). Run G13, the new RTL on that flow, is the first pass
+with a global route free of overflow since the channels were opened to
+placement: 0 overflows at both global routes, 19% less wire than F9, and
+setup -0.189 ns and hold -0.146 ns after the repair stage (F9: -1.702 and
+-0.239 ns, 146 overflows). No pass of the new RTL has reached the detailed
+route or sign-off yet, so the figures in the table below are F7's unless
+a row names another run.
 
 Closed (run F7 unless named):
 
@@ -56,8 +58,9 @@ Closed (run F7 unless named):
   `bench_mb_cycles` of 192;
 * the mutant check passes its bars (28 of 30 over all modules, 19 of 20 in
   control logic, three survivors analysed as equivalent);
-* the synthesized netlist holds 89,605 logic cells, under the sign-off
-  ceiling of 93,000 (size check);
+* the synthesized netlist holds 89,137 logic cells and 23,596 registers,
+  under the sign-off ceiling of 93,000 (size check on the synthesis of
+  commit 3e19974; F7: 89,605);
 * on the final netlist: structure, equivalence, crossings and the RTL match
   pass, and gate-level simulation passes all 24 runs, the memory BIST with
   and without injected SRAM faults included (gatesim); these checks read
@@ -118,15 +121,21 @@ Open (run F7, in `signoff/pending`):
   F4), and a full pass from an empty build takes longer than one working
   session: about 1.3 hours to the repair stage, 3.3 hours of detailed
   route to iteration 12, an hour of ECO and 40 minutes of sign-off;
-* after the repair stage's second global route, 514 endpoints miss setup
-  on the route's parasitics in F8, most of them reads from the smoother's
-  macroblock buffers (7,680 registers spread over about 1.5 by 1.6 mm) and
-  the predictor's column and above-row registers, and the second route
-  leaves 299 slew and 117 capacitance misses that nothing repairs before
-  the detailed route (record F8);
+* after the repair stage's second global route, setup still misses by
+  0.189 ns (TNS -3.6 ns) and hold by 0.146 ns at the fast corner in G13,
+  and the route's slew and capacitance misses are repaired by nothing
+  before the detailed route (F8: 299 and 117, F9: 193 and 80; F8's 514
+  setup misses, mostly the smoother's buffer reads, led to the two-stage
+  read, record F9, G12 and G13);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
-  inside this design's repair, so the repair stage must route the whole
-  design again (tool fault, record F8);
+  on a database read from disk (tool fault, record F8). In one session with
+  the first route (G12) it runs, but the nets it adds detour as much as a
+  full second route's do, so the repair stage still routes the whole design
+  again;
+* the repair of a smoother read tree that spans both channels of a macro
+  column: the two channels' logic can only meet round the column, and in
+  F9 one such net of 0.41 pF ran through the east lane (record F9, G12 and
+  G13); the placement does not see the macros as routing blockages;
 * the stages before the ECO still estimate wires with nominal capacitance at
   both corners, about 0.8 ns optimistic on F4's worst path; a pass with
   scaled estimates in every stage (F6) made the global route far worse, so
@@ -136,11 +145,10 @@ Open (run F7, in `signoff/pending`):
   -3.111 ns); since commit 97f2b68 it keeps them on Metal4 and Metal5, but
   the stage still does not repair hold after that route, which the ECO
   does (no pass with the change has reached the ECO yet);
-* the design is 2.9 times the planned 31,000 cells (3.3 times the planned
-  cell area), so the core is 3,243 x 1,621 um instead of the planned 2,460
+* the design is 2.9 times the planned 31,000 cells (3.2 times the planned
+  0.70 mm2 of cells at placement, 2.25 mm2 in G13), so the core is 3,260 x 1,630 um instead of the planned 2,460
   x 1,230 um, and the logic also fills the macro channels (design review
   L2);
-* 23 chains on `clk_core` hold 994 flops each against the limit of 1,000;
 * the scan orders are the project's own rule-defined orders, not the tables
   of SMPTE 421M.
 
@@ -155,14 +163,14 @@ Figures come from the runs and commits named in each row; the run records in
 | Bench runs | all pass | 16 of 16 items (bench check) | F7 sign-off, RTL cbbf3a1 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | `make test`, cbbf3a1 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | `make test` in a clean clone of 13a031d (RTL cbbf3a1) |
-| Cells | about 31,000 planned; sign-off ceiling 93,000 | 89,605 logic cells in the ORFS netlist | size check, cbbf3a1 |
+| Cells | about 31,000 planned; sign-off ceiling 93,000 | 89,137 logic cells in the ORFS netlist | size check, 3e19974 |
 | Outline | 2:1, 54% at the floorplan | 3,243 x 1,621 um, 54.0% | F1, cbbf3a1 |
 | Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.180 ns (TNS -0.358) | F4, flow 623faf9 |
 | Density after placement | band and corridor about 55 to 60% | band 58.1%, corridor 58.3%, channels 50.7 to 57.4% | F4, flow 623faf9 |
 | Clock insertion delay | at most 3.0 ns | 2.774 ns max, 2.387 ns mean, on placement estimates of the final database (routed wires not read) | F7, clock report on `6_final.odb` |
 | Port-register skew | at most 0.5 ns | 0.277 ns, on placement estimates | F7, clock report on `6_final.odb` |
 | Setup and hold after the tree | met | setup -0.006 ns, hold +0.028 ns (fast) | F4, flow 623faf9 |
-| Global route overflow | none, timing kept | 83 overflows after the repair stage (73 on the first route; adjustments 0.5, 0.35, 0.15, 0.15); setup -1.807 ns (TNS -138.2) and hold -0.620 ns after the repair stage | F4 stages, kept by F7, flow 623faf9 |
+| Global route overflow | none, timing kept | 0 overflows at both global routes; setup -0.189 ns (TNS -3.6) and hold -0.146 ns (fast) after the repair stage (F7's route: 83 overflows, setup -1.807 ns, hold -0.620 ns) | G13, RTL d6e51ba, flow 74ac779 |
 | Detailed route | no violation | 1,067 router violations after iteration 12; 1,958 after the ECO's route; sign-off: 512 shorts, 471 metal-spacing markers | F7, flow 102d44b |
 | Detailed route, longer | no violation | 881 router violations after iteration 14; not saved | F5, flow 5e1deed |
 | Routed timing, every mode and corner | slack not negative | setup -3.443 ns (slow, `func`; -2.752 ns before the ECO), recovery met, hold met in `func`, -0.188 ns (fast, `shift` and `capture`) | F7 sign-off, flow 102d44b |
@@ -191,7 +199,7 @@ Figures come from the runs and commits named in each row; the run records in
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`check-floorplan-bad` shows it failing on a moved macro, a pin on the wrong edge and an overfull channel) |
 | `make four-state` | Icarus simulation from unknown flip-flops: no control output unknown after reset (`four-state-bad` shows it failing) |
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
-| `make scan scan-sim` | stitches the 24 scan chains by location, with a buffer at each chain port, and shifts patterns through each of them in simulation |
+| `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port, and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
 | `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, the changed nets routed again with the router bounded to iteration 6), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f7_route.png` is F7's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
