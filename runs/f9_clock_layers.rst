@@ -1,5 +1,5 @@
-F9, G12 and G13: clock layers in the first route, incremental repair and a two-stage smoother read
-==================================================================================================
+F9, G12, G13 and F10: clock layers in the first route, incremental repair and a two-stage smoother read
+=======================================================================================================
 
 Run F9 takes the frozen RTL (commit cbbf3a1) through the flow of commit
 74ac779: F8's synthesis, floorplan, power grid and placement (their inputs
@@ -212,3 +212,46 @@ wire length: the routes detour far less (routed length 1.92 times the
 placed HPWL against 2.22 in F9). The reason for the shorter placement was
 not traced. The two-stage read was adopted, and the next pass (F10) runs
 it with the 25 chains.
+
+F10: the first clean detailed route
+-----------------------------------
+
+F10 rebuilds commit 3e19974 (the two-stage read and 25 chains; flow of
+commit 74ac779) from synthesis in F9's build folder, on 4 threads a stage
+and 12 for the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - F10
+     - Run time (s)
+   * - placement
+     - setup +0.180 ns (ideal clocks), 2.249 mm2 of cells, 58.0%
+     - 480
+   * - scan
+     - 25 chains, 981 flops at most on ``clk_core``, 72 on ``pclk``
+     - 20
+   * - clock tree, repaired
+     - setup +0.023 ns, hold +0.028 ns (fast)
+     - 228
+   * - first global route
+     - 0 overflows, 12.18 m; setup -1.715 ns (TNS -93.2), hold -0.176 ns
+     - 151
+   * - ``grepair``
+     - 657, 60 and 0 cells; 0 overflows; setup -0.400 ns (TNS -6.0), hold
+       -0.129 ns fast and -0.308 ns slow; 8 slew and 3 capacitance misses
+     - 448
+   * - detailed route
+     - 0 violations after iteration 7; 154 antenna nets
+     - 1,906
+
+The router's count by iteration::
+
+   iteration   0       1       2     3    4   5   6   7
+   violations  55,742  21,356  18,344  669  59  1   1   0
+
+F9's route had 53,132 after iteration 1 and F8's 4,078 after iteration 9;
+each F10 iteration took 8 minutes at most, against about 25 for F8's. The
+antenna repair on the global route inserted 651 diodes and 489 jumpers over
+six rounds, and 154 nets are still over the ratio on the detailed route.

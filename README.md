@@ -40,7 +40,7 @@ own scripts on its routed database. The verdict is SIGNOFF OPEN: 22 checks
 pass; routing, antenna, drc, lvs, slack, clocks and electrical stay open,
 each with its figure in `signoff/pending`. The design is not signed off.
 
-Since F7 (records F8 and F9, G12 and G13), the global route keeps the
+Since F7 (records F8 and F9, G12, G13 and F10), the global route keeps the
 clock nets on Metal4 and Metal5 in both of its passes (commits 97f2b68
 and 74ac779), which took hold after the repair stage from -1.223 ns (F8)
 to -0.239 ns (F9). Run G13, the new RTL on that flow, is the first pass
@@ -126,7 +126,7 @@ Open (run F7, in `signoff/pending`):
   and the route's slew and capacitance misses are repaired by nothing
   before the detailed route (F8: 299 and 117, F9: 193 and 80; F8's 514
   setup misses, mostly the smoother's buffer reads, led to the two-stage
-  read, record F9, G12 and G13);
+  read, record F9, G12, G13 and F10);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
   on a database read from disk (tool fault, record F8). In one session with
   the first route (G12) it runs, but the nets it adds detour as much as a
@@ -134,8 +134,8 @@ Open (run F7, in `signoff/pending`):
   again;
 * the repair of a smoother read tree that spans both channels of a macro
   column: the two channels' logic can only meet round the column, and in
-  F9 one such net of 0.41 pF ran through the east lane (record F9, G12 and
-  G13); the placement does not see the macros as routing blockages;
+  F9 one such net of 0.41 pF ran through the east lane (record F9, G12,
+  G13 and F10); the placement does not see the macros as routing blockages;
 * the stages before the ECO still estimate wires with nominal capacitance at
   both corners, about 0.8 ns optimistic on F4's worst path; a pass with
   scaled estimates in every stage (F6) made the global route far worse, so
@@ -146,9 +146,9 @@ Open (run F7, in `signoff/pending`):
   the stage still does not repair hold after that route, which the ECO
   does (no pass with the change has reached the ECO yet);
 * the design is 2.9 times the planned 31,000 cells (3.2 times the planned
-  0.70 mm2 of cells at placement, 2.25 mm2 in G13), so the core is 3,260 x 1,630 um instead of the planned 2,460
-  x 1,230 um, and the logic also fills the macro channels (design review
-  L2);
+  0.70 mm2 of cells at placement, 2.25 mm2 in F10), so the core is 3,260 x
+  1,630 um instead of the planned 2,460 x 1,230 um, and the logic also
+  fills the macro channels (design review L2);
 * the scan orders are the project's own rule-defined orders, not the tables
   of SMPTE 421M.
 
@@ -201,7 +201,7 @@ Figures come from the runs and commits named in each row; the run records in
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
 | `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port, and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
-| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, the changed nets routed again with the router bounded to iteration 6), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f7_route.png` is F7's) |
+| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f7_route.png` is F7's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
