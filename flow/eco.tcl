@@ -147,16 +147,6 @@ foreach inst [$block getInsts] {
 }
 progress "noted [dict size $pins_before] nets"
 
-# Start the incremental global route with the flow's capacities
-# The routed design keeps grepair's overflow, on which FastRoute spends every
-# congestion iteration it is given (the default 50 took 15 minutes for the
-# changed nets), so it gets a few. The count takes effect at the start.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set eco_congestion_iterations 5
-global_route -start_incremental -congestion_iterations $eco_congestion_iterations
-progress "started the incremental global route"
 
 # Buffer the ports that meet logic directly
 # The scan ports are tied in the RTL, so placement buffered none of them,
@@ -330,15 +320,24 @@ foreach net [$block getNets] {
 }
 progress "found [llength $changed_nets] changed nets"
 
-# Clear their wires and route them globally
+# Clear their wires and route the design globally again
+# The incremental global route gave run F10's changed nets guides straight
+# across the macro columns on Metal2 and Metal4, and the router left 218
+# shorts with the macros' supply there. A full global route respects the
+# macros and takes about two minutes. Only nets without wires are routed in
+# detail, so the new guides of the other nets are never used.
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
-progress "routed [llength $changed_nets] nets globally"
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal [join $signal_layers -] -clock Metal4-Metal5
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+progress "routed the design globally for [llength $changed_nets] changed nets"
 
 # Find the net on a pin named by the router
 proc pin_net {pin} {
@@ -399,12 +398,21 @@ for {set attempt 1} {1} {incr attempt} {
 }
 progress "routed in detail"
 
-# Leave the antennas to sign-off
-# A trial on run F4's route repaired them after the route: one round of
-# repair_antennas took the antenna nets from 282 to 35, but the reroute of
-# their nets took the router's violations from 16,864 to 37,259, so the ECO
-# does not repair antennas. The detailed-route stage repairs them on the
-# global route before it routes.
+# Repair the antennas left on the routed wires, then route their nets again
+# The detailed-route stage repairs on the global route, and run F10's route
+# still had 154 nets over the ratio. On F10's clean route one round of
+# repair took them to 12 and the router converged to no violation in five
+# iterations. (On run F4's unconverged route the reroute had multiplied the
+# router's violations.) Three rounds at most, each with the ECO's bound.
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas]
+  if {$antenna_nets == 0} break
+  repair_antennas -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+  progress "antenna round $round: $antenna_nets nets before, [detailed_route_num_drvs] router violations after"
+}
 
 # Count the router's markers and the antenna violations left
 # The count comes from the router, since its report lists at most 10,000
