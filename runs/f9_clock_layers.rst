@@ -1,5 +1,5 @@
-F9, G12, G13 and F10: clock layers in the first route, incremental repair and a two-stage smoother read
-=======================================================================================================
+F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
+=============================================================================================================
 
 Run F9 takes the frozen RTL (commit cbbf3a1) through the flow of commit
 74ac779: F8's synthesis, floorplan, power grid and placement (their inputs
@@ -255,3 +255,117 @@ F9's route had 53,132 after iteration 1 and F8's 4,078 after iteration 9;
 each F10 iteration took 8 minutes at most, against about 25 for F8's. The
 antenna repair on the global route inserted 651 diodes and 489 jumpers over
 six rounds, and 154 nets are still over the ratio on the detailed route.
+
+F10's ECO and sign-off
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran the routed ECO of commit
+3e19974 (before commit 8c11255), fill, the final database, the views, the
+full ``signoff run`` and the project's own scripts:
+
+.. code-block:: text
+
+   eco: before setup_slow WNS -1.130 ns TNS -136.272 ns
+   eco: before hold_fast WNS -0.179 ns TNS -1.372 ns
+   eco: after setup_slow WNS -0.732 ns TNS -87.392 ns
+   eco: after hold_fast WNS 0.009 ns TNS 0.000 ns
+   eco: changed_nets 601 router_violations 218 antenna_nets 168
+   SIGNOFF OPEN irec (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - F7
+     - F10
+   * - router violations, detailed route / after the ECO
+     - 1,067 / 1,958
+     - 0 / 218
+   * - shorts and spacing markers (routing check)
+     - 512 and 471
+     - 236 and 28, and 4 pin shorts
+   * - DRC markers
+     - 266
+     - 13 (M4.b 8, M4.e 3, M2.b 1, M5.b 1)
+   * - LVS shorts
+     - 89
+     - 1
+   * - antenna nets
+     - 279
+     - 168
+   * - setup, slow (ns)
+     - -3.443 (821 endpoints)
+     - -0.732 (363 endpoints, TNS -87.4)
+   * - hold, fast (ns)
+     - ``func`` met; -0.188 in ``shift`` and ``capture``
+     - ``func`` met; -0.061 in ``shift`` and ``capture``
+   * - slew / capacitance misses, slow
+     - 319 / 177
+     - 16 / 89
+   * - clock slew over 150 ps, typical
+     - 23 pins, 405 ps
+     - 3 pins, 194.1 ps
+   * - static IR drop, VDD / VSS
+     - 1.033% / 1.151%
+     - 0.934% / 1.301%
+   * - power on the power virus, typical (mW)
+     - 148.1
+     - 140.1
+
+The gate-level simulation passes all 24 runs (the memory BIST with and
+without injected faults included), equivalence, crossings, the RTL match,
+mutants and coverage pass, and the project's scripts pass: IR report (VDD
+11.2 mV, VSS 15.6 mV against 19.2 mV), the shift simulation of
+``6_final.v`` through all 25 chains, the clock report on the routed slow
+SPEF (insertion delay 2.738 ns at most, port-register skew 0.269 ns at
+most, macros leading by 0.331 to 0.923 ns), the floorplan check, the
+four-state simulation and the fetch-stage check.
+
+Almost every routing marker is between a supply net and a net that the ECO
+changed, over a macro column: ``net64789`` on Metal4 at (2,832, 824 to
+978) um in the east column, ``pram_wdata[100]`` and ``[101]`` at x 479 to
+511 um in the west one. The ECO's incremental global route had given these
+nets guides straight across the macros, for example ``net64755`` on Metal4
+from y 245 to 619 um and on Metal2 from y 749 to 1,051 um at x 2,772 to
+2,786 um, and the router cannot leave a guide. The four pin shorts are
+``scan_in[2]``, ``[3]``, ``[4]`` and ``[24]`` on the south edge at x 979
+to 982 um, under the VSS strap at x 971.6 to 989.6 um, whose via stack
+lands on the first rail there; the pin placement does not keep the pins
+away from the straps, which the resized core moved (93.15 um pitch, F9:
+108.1 um). That needs a floorplan change and a full pass, so it is left
+open.
+
+G14: the ECO with a full global route and antenna repair
+--------------------------------------------------------
+
+Commit 8c11255 routes the design globally again from the start after the
+ECO's repair (the nets that keep their wires are not routed again in
+detail, so only the changed nets use their new guides), then repairs
+antennas on the routed wires in up to three rounds, each followed by the
+router with the ECO's bound. It ran as a trial on F10's ``5_route.odb``
+with the committed scripts, in a build folder of its own:
+
+.. code-block:: text
+
+   eco: routed the design globally for 601 changed nets (227 s)
+   eco: routed in detail (803 s)
+   eco: antenna round 1: 177 nets before, 0 router violations after (1396 s)
+   eco: antenna round 2: 28 nets before, 0 router violations after (1999 s)
+   eco: antenna round 3: 2 nets before, 0 router violations after (2511 s)
+   eco: 0 router violations, 1 antenna nets (2522 s)
+   eco: after setup_slow WNS -0.870 ns TNS -23.894 ns
+   eco: after hold_fast WNS 0.017 ns TNS 0.000 ns
+   eco: after hold_slow WNS -0.002 ns TNS -0.002 ns
+   eco: after max_slew 16 max_capacitance 95 max_fanout 48
+
+The ECO's router went from 4,431 violations after iteration 0 to 0 after
+iteration 4. The fanout count includes the antenna diodes, which
+sign-off's fanout check leaves aside. The ECO now takes 44 minutes. No
+sign-off has run on this database yet: the session ended first, so F10's
+sign-off above, with the old ECO, is the latest.
+
+A second trial repaired slew and capacitance with margins of 20% and 30%
+(371 new and 119 resized cells, 1,077 changed nets, against 240, 47 and
+601), to meet the limits on nets whose routes exceed their Steiner
+estimates. It was stopped in its first antenna round for lack of time, so
+its effect on the electrical misses is not known.

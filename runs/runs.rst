@@ -254,21 +254,35 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.001 after the tree; -6.789 at global route; -1.702 after ``grepair`` (TNS -134.4)
      - +0.012 after the tree; -0.209 at global route; -0.239 after ``grepair`` (TNS -7.3)
      - 2.832 after the tree (placement estimates)
-     - F9, G12, G13 and F10: clock layers in the first route, incremental repair and a two-stage smoother read
+     - F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
    * - G12
      - cbbf3a1
      - F8's clock tree; first global route, repair and ``global_route -end_incremental`` in one session: no GRT-0183, but the new nets detour
      - -3.724 after the incremental route (TNS -567.0)
      - -0.115 after the incremental route
      - not measured
-     - F9, G12, G13 and F10: clock layers in the first route, incremental repair and a two-stage smoother read
+     - F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
    * - G13
      - d6e51ba
      - empty build, flow 74ac779 with chains of up to 1,030 flops; placed setup -0.181 ns; first global route 0 overflows, 12.21 m of wire (F9: 15.03 m); after ``grepair`` 0 overflows
      - +0.001 after the tree; -1.072 at global route; -0.189 after ``grepair`` (TNS -3.6)
      - +0.028 after the tree; -0.309 at global route; -0.146 after ``grepair`` (TNS -4.8)
      - not measured
-     - F9, G12, G13 and F10: clock layers in the first route, incremental repair and a two-stage smoother read
+     - F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
+   * - F10
+     - 3e19974
+     - every stage from synthesis in F9's build folder, flow 74ac779: placed setup +0.180 ns; first global route and ``grepair`` 0 overflows; detailed route 0 violations after iteration 7 (32 minutes); routed ECO 218 violations, 168 antenna nets; full sign-off: SIGNOFF OPEN, 22 pass (routing, antenna, drc 13, lvs 1, slack, clocks, electrical open)
+     - +0.023 after the tree; -1.715 at global route; -0.400 after ``grepair``; -1.130 routed; -0.732 after the ECO
+     - +0.028 after the tree; -0.176 at global route; -0.129 after ``grepair``; ``func`` met after the ECO, -0.061 in ``shift`` and ``capture``
+     - 2.738 on the routed slow SPEF
+     - F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
+   * - G14
+     - 3e19974
+     - F10's detailed route; ECO of commit 8c11255 (full global route for the changed nets, three antenna rounds): 0 router violations, 1 antenna net; no sign-off
+     - -0.870 after the ECO (TNS -23.9)
+     - +0.017 fast, -0.002 slow after the ECO
+     - not measured
+     - F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first
