@@ -6,6 +6,19 @@ set build_dir $::env(FLOW_BUILD)
 set sdc_dir $project_root/constraints
 source $flow_dir/settings.tcl
 
+# Find the pitch and offset of the TopMetal1 strap pairs
+# A whole number of pairs between neighbouring supply pins puts a pair
+# centred on every pin position.
+proc strap_layout {core_width} {
+  global supply_pin_fractions strap_pitch_target strap_spacing strap_width
+  set pin_spacing [expr {([lindex $supply_pin_fractions 1] - [lindex $supply_pin_fractions 0]) * $core_width}]
+  set pitch [expr {$pin_spacing / round($pin_spacing / $strap_pitch_target)}]
+  set pitch [expr {round($pitch * 100) / 100.0}]
+  set pair_centre [expr {[lindex $supply_pin_fractions 0] * $core_width}]
+  set offset [expr {round(fmod($pair_centre - $strap_spacing / 2 - $strap_width, $pitch) * 100) / 100.0}]
+  return [list $pitch $offset]
+}
+
 # Read the database and both corners, then one mode's constraints
 proc load_stage {odb {mode func}} {
   global corner_libs build_dir sdc_dir platform_dir signal_layers clock_layers dont_use_cells

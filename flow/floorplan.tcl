@@ -137,8 +137,20 @@ foreach name $centre_pins offset {-2.40 2.40} {
   place_pin -pin_name $name -layer $vertical_pin_layer -location [list [expr {$centre + $offset}] 0] \
     -pin_size {0.2 1.0} -force_to_die_boundary
 }
+
+# Keep the south pins off the supply straps
+# Each strap's via stack lands on the first rail, and in run F10 four scan
+# pins under a VSS strap shorted to it on Metal2. The offset is the centre
+# of a pair's VDD strap.
+lassign [strap_layout $core_width] strap_pitch strap_offset
+set strap_exclusions {}
+for {set x $strap_offset} {$x < $core_width} {set x [expr {$x + $strap_pitch}]} {
+  set low [expr {max(0.0, $x - $strap_width / 2 - 1.0)}]
+  set high [expr {min($core_width, $x + 1.5 * $strap_width + $strap_spacing + 1.0)}]
+  lappend strap_exclusions -exclude [format "bottom:%.2f-%.2f" $low $high]
+}
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer \
-  -exclude top:* -min_distance 2 -min_distance_in_tracks
+  -exclude top:* {*}$strap_exclusions -min_distance 2 -min_distance_in_tracks
 
 # Report the floorplan
 set report [open $build_dir/reports/floorplan.rpt w]

@@ -29,16 +29,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Line the straps up with the supply pins
-# A whole number of strap pairs between neighbouring pins puts a pair
-# centred on every pin position.
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
-set pin_spacing [expr {([lindex $supply_pin_fractions 1] - [lindex $supply_pin_fractions 0]) * $core_width}]
-set strap_pitch [expr {$pin_spacing / round($pin_spacing / $strap_pitch_target)}]
-set strap_pitch [expr {round($strap_pitch * 100) / 100.0}]
-set pair_centre [expr {[lindex $supply_pin_fractions 0] * $core_width}]
-set strap_offset [expr {round(fmod($pair_centre - $strap_spacing / 2 - $strap_width, $strap_pitch) * 100) / 100.0}]
+lassign [strap_layout $core_width] strap_pitch strap_offset
 puts [format "pdn: TopMetal1 straps %.1f um wide at a %.2f um pitch, offset %.2f um" $strap_width $strap_pitch $strap_offset]
 
 # Core grid: rails, TopMetal1 straps and a sparse Metal5 mesh
