@@ -332,8 +332,10 @@ from y 245 to 619 um and on Metal2 from y 749 to 1,051 um at x 2,772 to
 to 982 um, under the VSS strap at x 971.6 to 989.6 um, whose via stack
 lands on the first rail there; the pin placement does not keep the pins
 away from the straps, which the resized core moved (93.15 um pitch, F9:
-108.1 um). That needs a floorplan change and a full pass, so it is left
-open.
+108.1 um). Commit b443239 excludes every strap pair, with a micron each
+side, from the south edge's pin slots; on a trial floorplan and power grid
+of F10's synthesis no south pin lies under a strap. No full pass has run
+with it yet.
 
 G14: the ECO with a full global route and antenna repair
 --------------------------------------------------------

@@ -47,7 +47,10 @@ markers, 1 LVS short). Commit 8c11255 routes those nets with a full global
 route and repairs antennas after the ECO; a trial of it on F10's route (run
 G14) ended with no router violation and one antenna net, but no sign-off
 has run on it yet, so the figures below are F10's unless a row names
-another run.
+another run. Commit b443239 then keeps the south pins off the supply
+straps, where four scan pins shorted to VSS in F10. The head of the
+repository therefore differs from F10 in the ECO and the pin placement,
+and `make signoff` has not yet run on it.
 
 Closed (run F10 unless named):
 
@@ -97,8 +100,9 @@ Open (run F10, in `signoff/pending`):
 * four pin shorts: `scan_in[2]`, `[3]`, `[4]` and `[24]` lie on the south
   edge under a VSS strap (x 971.6 to 989.6 um), whose via stack lands on
   the first rail; the pin placement does not keep pins off the straps,
-  which moved with the resized core. This needs a floorplan change and a
-  full pass;
+  which moved with the resized core. Commit b443239 keeps the south pins
+  off every strap pair (a trial floorplan put none under a strap), but no
+  full pass has run with it;
 * drc: 13 markers (M4.b 8, M4.e 3, M2.b 1, M5.b 1) at those shorts; lvs: 1
   short through a filler; antenna: 168 nets (worst ratio 259 against 200),
   which the ECO of F10 did not repair (G14: 1 net left). The kit's extra
