@@ -32,7 +32,8 @@ read), and commit 3e19974 adds a 25th scan chain with its ports, because
 the new read's 662 flops would put 1,023 flops on each of 23 chains. The
 bench, coverage and mutant checks pass on the new RTL.
 
-The latest full pass is run F10 (RTL and flow of commit 3e19974; record F9,
+The latest full pass is run F10 (RTL and flow of commit 3e19974, sign-off
+configuration of commit aefcab2; record F9,
 F10 and G12 to G14). Both global routes end without overflow, the detailed
 route ends with no violation after iteration 7 in 32 minutes, and
 `make signoff` ran the routed ECO, fill, the GDS, the views, the full
@@ -180,7 +181,7 @@ Figures come from the runs and commits named in each row; the run records in
 | Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 981 flops at most, shift simulation of the final netlist passes | F10, 3e19974 |
 | Four-state simulation | no control output unknown after reset | passes | F10 (`make signoff`), 3e19974 |
 | Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F10 (`make signoff`), 3e19974 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open | F10, `make signoff` at commit 3e19974 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open | F10, `make signoff` at commit aefcab2 (RTL and flow of 3e19974) |
 
 `runs/signoff.csv` holds the F10 sign-off figures, written by `signoff run
 --record` through `make signoff SIGNOFF_FLAGS=--record`. The ECO of commit
