@@ -283,6 +283,13 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.017 fast, -0.002 slow after the ECO
      - not measured
      - F9, F10 and G12 to G14: clock layers in the first route, a two-stage smoother read and a clean detailed route
+   * - F11
+     - 3e19974
+     - every stage after synthesis in F10's build folder, flow 369be38: ``grepair`` 0 overflows; detailed route 0 violations (38 minutes); routed ECO 0 violations, 0 antenna nets; full sign-off: routing, antenna, drc (0) and lvs pass, slack, clocks and electrical open
+     - -0.212 after ``grepair``; -1.140 routed; -0.962 after the ECO (TNS -58.4)
+     - -0.008 after ``grepair``; +0.022 fast, -0.013 slow after the ECO; -0.086 in ``shift`` and ``capture``
+     - 2.692 on the routed slow SPEF
+     - F11 and F12: a clean routed ECO, and the predictor's first-column write
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

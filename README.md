@@ -14,63 +14,67 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-![Routed layout of run F10](runs/f10_route.png)
+![Routed layout of run F11](runs/f11_route.png)
 
-Routed layout of run F10, drawn from its GDS (Metal2 blue, Metal3 green,
+Routed layout of run F11, drawn from its GDS (Metal2 blue, Metal3 green,
 Metal4 orange, Metal5 purple, TopMetal1 grey, the 18 um straps): the logic
 band along the north edge, the two macro columns in the south with logic
 in their 200 um channels, and the centre corridor. The placement picture is
-`runs/f10_place.png`.
+`runs/f11_place.png`.
 
 ## Status
 
-The RTL was frozen at commit cbbf3a1. Two changes came after the freeze,
+The RTL was frozen at commit cbbf3a1. Three changes came after the freeze,
 each with the report that called for it: commit d6e51ba reads the
 smoother's line buffers in two cycles (after global route, 258 of the 514
 setup misses of run F8 and the worst path of every F9 report were that
-read), and commit 3e19974 adds a 25th scan chain with its ports, because
-the new read's 662 flops would put 1,023 flops on each of 23 chains. The
-bench, coverage and mutant checks pass on the new RTL.
+read), commit 3e19974 adds a 25th scan chain with its ports, because the
+new read's 662 flops would put 1,023 flops on each of 23 chains, and
+commit fdd4c57 writes the predictor's first-column registers a cycle after
+prediction (F10: 318 of 363 setup misses, F11: 225 of 285, end at
+`u_pred.column_q`). The bench, coverage and mutant checks pass on each.
 
-The latest full pass is run F10 (RTL and flow of commit 3e19974, sign-off
-configuration of commit aefcab2; record F9,
-F10 and G12 to G14). Both global routes end without overflow, the detailed
-route ends with no violation after iteration 7 in 32 minutes, and
-`make signoff` ran the routed ECO, fill, the GDS, the views, the full
-`signoff run` in every mode (`func`, `shift`, `capture`) at the slow,
-typical and fast corners and the project's own scripts. The verdict is
-SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and
-electrical stay open, each with its figure in `signoff/pending`. The
-design is not signed off. Most of what is left comes from the ECO's own
-route: its incremental global route sent the nets it changed across the
-macro columns, where they short the macros' supply (230 shorts, 13 DRC
-markers, 1 LVS short). Commit 8c11255 routes those nets with a full global
-route and repairs antennas after the ECO; a trial of it on F10's route (run
-G14) ended with no router violation and one antenna net, but no sign-off
-has run on it yet, so the figures below are F10's unless a row names
-another run. Commit b443239 then keeps the south pins off the supply
-straps, where four scan pins shorted to VSS in F10. The head of the
-repository therefore differs from F10 in the ECO and the pin placement,
-and `make signoff` has not yet run on it.
+The latest full pass is run F11 (RTL of commit 3e19974, flow and sign-off
+configuration of commit 369be38; record F11 and F12). `make signoff` rebuilt
+every stage after synthesis, the routed ECO, fill, the GDS and the views,
+and ran the full `signoff run` in every mode (`func`, `shift`, `capture`)
+at the slow, typical and fast corners and the project's own scripts.
+Routing, antenna, DRC and LVS are clean: sign-off finds no error in any of
+them. Its verdict is SIGNOFF FAIL, because the pending rows of those four
+checks no longer matched anything (sign-off asks for such rows to be
+removed, and they have been); slack, clocks and electrical stay open, each
+with its figure in `signoff/pending`. The design is not signed off.
 
-Closed (run F10 unless named):
+The head of the repository differs from F11 in commits fdd4c57 (the
+predictor change above, and repair margins in the ECO), aff0d43 (a delay
+cell at every scan chain head, for the test-mode hold miss) and 122e9ef
+(the constraint check traces chain heads through those cells). None of
+them has been through a full pass: run F12 was started on them and stopped
+with the session, so the figures below are F11's unless a row names
+another run.
+
+Closed (run F11 unless named):
 
 * every bench run passes on the RTL with coverage (lines 99.4%, branches
   98.1%), in CI since the RTL freeze, and the power virus gives
-  `bench_mb_cycles` of 192;
+  `bench_mb_cycles` of 192; the same holds on the head's RTL (commit
+  fdd4c57, record F11 and F12);
 * the mutant check passes its bars (28 of 30 over all modules, 19 of 20 in
-  control logic, three survivors analysed as equivalent);
+  control logic, three survivors analysed as equivalent, record M1), on
+  F11's RTL and on the head's;
 * the synthesized netlist holds 89,137 logic cells and 23,596 registers,
   under the sign-off ceiling of 93,000 (size check);
 * on the final netlist: structure, equivalence, crossings and the RTL match
   pass, and gate-level simulation passes all 24 runs, the memory BIST with
-  and without injected SRAM faults included (gatesim); these checks read
-  the netlist, not the layout, which holds shorts (see Open);
-* static IR drop on the power virus: 0.934% on VDD (11.2 mV) and 1.301% on
-  VSS (15.6 mV) against 1.6%, with 18 um TopMetal1 straps at a 93.15 um
+  and without injected SRAM faults included (gatesim);
+* routing: no short or spacing error, 0 router violations after the ECO;
+  antenna: no net over the ratio; DRC: 0 markers; LVS: clean (F10: 232
+  shorts, 168 antenna nets, 13 DRC markers, 1 LVS short);
+* static IR drop on the power virus: 0.917% on VDD (11.0 mV) and 1.060% on
+  VSS (12.7 mV) against 1.6%, with 18 um TopMetal1 straps at a 93.15 um
   pitch (F2: 2.13% with 5 um straps);
-* hold in `func` at every corner after the routed ECO, and every switching
-  port meets a buffer;
+* hold in `func` at the typical and fast corners after the routed ECO, and
+  every switching port meets a buffer;
 * the global route has no overflow, before and after the repair stage, and
   the detailed route ends with no violation (F7: 83 overflows and 1,067
   router violations);
@@ -81,53 +85,41 @@ Closed (run F10 unless named):
   L1);
 * placement, grid, macros, parasitics, corners, power, SDC and goals pass;
   power on the power virus is 140.1 mW at the typical corner;
-* the clock tree gives 2.738 ns of insertion delay at most (limit 3.0 ns)
-  and 0.276 ns of skew at the port registers at most, and leads the macros
-  by 0.331 to 0.923 ns (the project's clock report on `6_final.odb` with
+* the clock tree gives 2.692 ns of insertion delay at most (limit 3.0 ns)
+  and 0.312 ns of skew at the port registers at most, and leads the macros
+  by 0.282 to 0.995 ns (the project's clock report on `6_final.odb` with
   the routed slow-corner SPEF);
 * the shift simulation of the final netlist passes through all 25 chains;
   the floorplan check, the four-state simulation and the fetch-stage check
   pass;
 * `signoff run --early` on the placed database passes in CI.
 
-Open (run F10, in `signoff/pending`):
+Open (run F11, in `signoff/pending`):
 
-* routing: 230 Metal4 and 2 Metal5 shorts and 28 spacing markers, nearly
-  all between VDD or VSS and nets that the ECO changed, which its
-  incremental global route sent across the macro columns; the ECO's router
-  stopped after iteration 6 with 218 violations. Commit 8c11255 (run G14)
-  routes these nets after a full global route, with no violation, but has
-  not been through sign-off;
-* four pin shorts: `scan_in[2]`, `[3]`, `[4]` and `[24]` lie on the south
-  edge under a VSS strap (x 971.6 to 989.6 um), whose via stack lands on
-  the first rail; the pin placement does not keep pins off the straps,
-  which moved with the resized core. Commit b443239 keeps the south pins
-  off every strap pair (a trial floorplan put none under a strap), but no
-  full pass has run with it;
-* drc: 13 markers (M4.b 8, M4.e 3, M2.b 1, M5.b 1) at those shorts; lvs: 1
-  short through a filler; antenna: 168 nets (worst ratio 259 against 200),
-  which the ECO of F10 did not repair (G14: 1 net left). The kit's extra
-  DRC rules are left out, as a release of this size leaves them out, and
-  density is not checked;
-* slack: setup -0.732 ns at the slow corner (363 endpoints, TNS -87.4 ns;
-  the predictor's `x_left_select_q` to `column_q`), from -1.130 ns before
-  the ECO (G14: -0.870 ns, TNS -23.9 ns); hold -0.061 ns at the fast corner
-  in `shift` and `capture` (`scan_in[1]` to a smoother slot register's SCD
-  pin), which no stage after the repair stage repairs;
-* electrical: 16 slew and 89 capacitance misses at the slow corner (worst
-  390.9 fF against 300 fF on `u_ovl_ram_0/rdata[25]`), on routed nets whose
-  Steiner estimates the ECO's repair found within the limits; a trial with
-  repair margins was stopped before its end (record F9, F10 and G12 to G14);
-* clocks: 194.1 ps of clock slew against 150 ps at the typical corner on 3
-  of 23,596 clock pins;
+* slack: setup -0.962 ns at the slow corner (285 endpoints, TNS -58.4 ns).
+  The worst path runs from `u_pred.fetch_select_q` through five placement
+  buffers `sg13g2_buf_1` driving up to 308 fF, which the ECO's sizing left
+  at their smallest size (cause not found); 225 endpoints end at
+  `u_pred.column_q` (worst -0.522 ns), which commit fdd4c57 addresses.
+  Hold -0.013 ns in `func` at the slow corner (2 endpoints, an SRAM's output
+  register), and -0.086 ns in `shift` and `capture` at every corner at the
+  chain head of `scan_in[1]`, which commit aff0d43 addresses;
+* electrical: 25 slew and 79 capacitance misses at the slow corner (worst
+  459.1 fF against 300 fF), on routed nets whose Steiner estimates the
+  ECO's repair found within the limits; commit fdd4c57 gives that repair
+  margins;
+* clocks: 286.8 ps of clock slew against 150 ps at the typical corner on 3
+  of 23,596 clock pins; in F10 such a register hung on a level net of the
+  tree 650 um from its driver;
+* the kit's extra DRC rules and density are left out, as a release of this
+  size leaves them out, and the stricter antenna deck was not run;
 * the clock tree builder clusters sinks across the macro columns (record
   F8); a root for each channel's sinks (run G10) took insertion delay to
   3.046 ns and was not adopted;
-* a full pass from an empty build now takes about 2.7 hours: 24 minutes to
-  the repair stage, 32 minutes of detailed route, 44 minutes of ECO with
-  the antenna rounds of commit 8c11255 (15 without them), 5 minutes to the
-  views and 35 minutes of sign-off (F10's stage times, 4 threads a stage
-  and 12 for the routers);
+* a full pass from an empty build takes about 2.9 hours: about 25 minutes
+  to the repair stage, 38 minutes of detailed route, 44 minutes of ECO with
+  its antenna rounds, 5 minutes to the views and about 35 minutes of
+  sign-off (F11, 4 threads a stage and 12 for the routers);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
   on a database read from disk (tool fault, record F8). In one session with
   the first route (G12) it runs, but the nets it adds detour as much as a
@@ -141,7 +133,7 @@ Open (run F10, in `signoff/pending`):
   scaled estimates in every stage (F6) made the global route far worse, so
   it was not adopted;
 * the repair stage does not repair hold after its second global route
-  (F10: -0.129 ns at the fast corner after it); the routed ECO does, in
+  (F11: -0.008 ns at the fast corner after it); the routed ECO does, in
   `func` only. Both global routes keep the clock nets on Metal4 and Metal5
   (commits 97f2b68 and 74ac779), since the routes had detoured them (F8:
   hold -3.111 ns, F9: a launch clock 1.55 ns late);
@@ -159,34 +151,33 @@ Figures come from the runs and commits named in each row; the run records in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, F10 sign-off, 3e19974 |
-| Bench runs | all pass | 16 of 16 items (bench check) | F10 sign-off, 3e19974 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | F10 sign-off, 3e19974 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | F10 sign-off, 3e19974 |
+| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`); 192 on the head's RTL too | bench `power_virus`, F11 sign-off, 3e19974; fdd4c57 |
+| Bench runs | all pass | 16 of 16 items (bench check) | F11 sign-off, 3e19974; fdd4c57 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | F11 sign-off, 3e19974; fdd4c57 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | F11 sign-off, 3e19974; fdd4c57 |
 | Cells | about 31,000 planned; sign-off ceiling 93,000 | 89,137 logic cells in the ORFS netlist | size check, 3e19974 |
-| Outline | 2:1, 54% at the floorplan | 3,260.16 x 1,630.08 um, 54.0% | F10, 3e19974 |
-| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.180 ns | F10, 3e19974 |
-| Density after placement | band and corridor about 55 to 60% | band 57.9%, corridor 58.8%, channels 50.2 to 56.9% | F10, 3e19974 |
-| Clock insertion delay | at most 3.0 ns | 2.738 ns max, 2.328 ns mean, on the routed slow-corner SPEF | F10, clock report on `6_final.odb` |
-| Port-register skew | at most 0.5 ns | 0.276 ns, on the routed slow-corner SPEF | F10, clock report on `6_final.odb` |
-| Setup and hold after the tree | met | setup +0.023 ns, hold +0.028 ns (fast) | F10, 3e19974 |
-| Global route overflow | none, timing kept | 0 overflows at both global routes; setup -0.400 ns (TNS -6.0) and hold -0.129 ns (fast) after the repair stage (F7: 83 overflows, setup -1.807 ns) | F10, 3e19974 |
-| Detailed route | no violation | 0 router violations after iteration 7; 218 after the ECO's route (G14 with commit 8c11255: 0); sign-off: 232 shorts, 28 spacing markers, 4 pin shorts | F10, 3e19974 |
-| Routed timing, every mode and corner | slack not negative | setup -0.732 ns (slow, `func`; -1.130 ns before the ECO; G14: -0.870 ns), recovery met, hold met in `func`, -0.061 ns (fast, `shift` and `capture`) | F10 sign-off |
-| Electrical and clock slew | Liberty and SDC limits | 16 slew, 89 capacitance misses (slow), every port buffered; clock slew 194.1 ps on 3 pins | F10 sign-off |
-| DRC, LVS, antenna | clean | 13 DRC markers; 1 LVS short; 168 antenna nets (G14: 1) | F10 sign-off |
-| Logic checks on the final netlist | pass | structure, equiv, rtl, crossings, gatesim (24 of 24, BIST included) pass | F10 sign-off |
-| Power on the power virus | measured | 140.1 mW (typical corner) | F10 sign-off |
-| Static IR drop | at most 1.6% at power-virus power | VDD 0.934% (11.2 mV), VSS 1.301% (15.6 mV), both at the west edge (x 2 um, y 1,236 to 1,240 um) | F10 sign-off and `scripts/ir_report.py` |
-| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 981 flops at most, shift simulation of the final netlist passes | F10, 3e19974 |
-| Four-state simulation | no control output unknown after reset | passes | F10 (`make signoff`), 3e19974 |
-| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F10 (`make signoff`), 3e19974 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical open | F10, `make signoff` at commit aefcab2 (RTL and flow of 3e19974) |
+| Outline | 2:1, 54% at the floorplan | 3,260.16 x 1,630.08 um, 54.0% | F11, 369be38 |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.074 ns | F11, 369be38 |
+| Density after placement | band and corridor about 55 to 60% | band 57.9%, corridor 58.8%, channels 50.3 to 56.6% | F11, 369be38 |
+| Clock insertion delay | at most 3.0 ns | 2.692 ns max, 2.330 ns mean, on the routed slow-corner SPEF | F11, clock report on `6_final.odb` |
+| Port-register skew | at most 0.5 ns | 0.312 ns (fetch bus), on the routed slow-corner SPEF | F11, clock report on `6_final.odb` |
+| Setup and hold after the tree | met | setup +0.008 ns, hold +0.026 ns (fast) | F11, 369be38 |
+| Global route overflow | none, timing kept | 0 overflows at both global routes; setup -0.212 ns (TNS -17.0) and hold -0.008 ns (fast) after the repair stage (F7: 83 overflows, setup -1.807 ns) | F11, 369be38 |
+| Detailed route | no violation | 0 router violations in the detailed route and after the ECO; sign-off's routing check passes | F11, 369be38 |
+| Routed timing, every mode and corner | slack not negative | setup -0.962 ns (slow, `func`, TNS -58.4; -1.140 ns before the ECO), recovery met, hold -0.013 ns in `func` (slow), -0.086 ns in `shift` and `capture` | F11 sign-off |
+| Electrical and clock slew | Liberty and SDC limits | 25 slew, 79 capacitance misses (slow), every port buffered; clock slew 286.8 ps on 3 pins | F11 sign-off |
+| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna net over the ratio | F11 sign-off |
+| Logic checks on the final netlist | pass | structure, equiv, rtl, crossings, gatesim (24 of 24, BIST included) pass | F11 sign-off |
+| Power on the power virus | measured | 140.1 mW (typical corner) | F11 sign-off |
+| Static IR drop | at most 1.6% at power-virus power | VDD 0.917% (11.0 mV at x 372, y 571 um), VSS 1.060% (12.7 mV at the west edge, x 1, y 1,172 um) | F11 sign-off and `scripts/ir_report.py` |
+| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 981 flops at most, shift simulation of the final netlist passes | F11, 369be38 |
+| Four-state simulation | no control output unknown after reset | passes | F11 (`make signoff`), 369be38 |
+| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F11 (`make signoff`), 369be38 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc and lvs pass but kept pending rows that matched nothing (removed since); slack, clocks and electrical open | F11, `make signoff` at commit 369be38 (RTL of 3e19974) |
 
-`runs/signoff.csv` holds the F10 sign-off figures, written by `signoff run
---record` through `make signoff SIGNOFF_FLAGS=--record`. The ECO of commit
-8c11255 has not been through sign-off (G14 is a trial of the ECO stage
-only).
+`runs/signoff.csv` holds the F11 sign-off figures, written by `signoff run
+--record` through `make signoff SIGNOFF_FLAGS=--record`. The commits after
+369be38 have not been through sign-off.
 
 ## Using the repository
 
@@ -200,9 +191,9 @@ only).
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets (`check-floorplan-bad` shows it failing on a moved macro, a pin on the wrong edge and an overfull channel) |
 | `make four-state` | Icarus simulation from unknown flip-flops: no control output unknown after reset (`four-state-bad` shows it failing) |
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
-| `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port, and shifts patterns through each of them in simulation |
+| `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port and a delay cell at each chain head, and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
-| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f10_route.png` is F10's) |
+| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f11_route.png` is F11's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
