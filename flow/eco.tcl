@@ -161,6 +161,8 @@ proc is_buffer {inst} {
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 set port_buffers 0
+set scan_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set scan_delays 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} continue
@@ -203,9 +205,34 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr port_buffers
+
+  # Delay each scan input at its chain head
+  # The scan inputs' budget is taken at the port registers' clock, and a
+  # chain head on a gated branch is clocked up to 0.25 ns later, so a
+  # buffer alone missed hold at the fast corner in shift and capture (run
+  # F10: scan_in[1] -0.061 ns). The delay cell stands beside the head's SCD
+  # pin, so the port buffer still drives the long wire.
+  if {[string match scan_in* [$bterm getName]]} {
+    foreach iterm $direct {
+      if {[[$iterm getMTerm] getName] ne "SCD"} continue
+      set head [$iterm getInst]
+      set delay [odb::dbInst_create $block $scan_delay_master ${name}_scan_delay]
+      if {$delay eq "NULL"} {
+        error "eco: [$bterm getName] reaches more than one SCD pin"
+      }
+      set delayed [odb::dbNet_create $block ${name}_scan_delay_net]
+      $iterm disconnect
+      $iterm connect $delayed
+      [$delay findITerm A] connect $buffered
+      [$delay findITerm X] connect $delayed
+      $delay setLocation {*}[$head getLocation]
+      $delay setPlacementStatus PLACED
+      incr scan_delays
+    }
+  }
 }
 global_connect
-progress "buffered $port_buffers ports"
+progress "buffered $port_buffers ports, delayed $scan_delays scan inputs"
 
 # Lock the cells again, the port buffers included until the legalization
 foreach inst [$block getInsts] {
@@ -213,6 +240,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout
+# The repair judges every net on its Steiner tree, which the routes exceed:
+# run F10 kept 89 capacitance misses (worst 390.9 fF against 300 fF) and 16
+# slew misses on nets that the repair had found within the limits, so the
+# limits are tightened by the margins below.
+set eco_slew_margin 20
+set eco_cap_margin 30
 # Buffering along the routed nets' guides stops with RSZ-0074 on this
 # database, so the repair estimates the nets it changes from Steiner trees,
 # and the other nets keep their extracted parasitics. The case analysis on
@@ -223,7 +256,7 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 1000 [current_design]
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 read_constraints $sdc_dir/irec_func.sdc
 set_max_fanout 8 [current_design]
 progress "repaired slew and capacitance"

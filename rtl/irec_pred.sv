@@ -271,6 +271,8 @@ module irec_pred (
   logic        p_nonuniform_q;
   logic [4:0]  p_info_q;
   logic [1:0]  p_ttype_q;
+  logic        p_advance_q;
+  logic [27:0] p_left_select_q;
 
   logic        m_valid_q;
   logic        m_end_q;
@@ -963,6 +965,7 @@ module irec_pred (
       row_end <= 1'b0;
       read_tag_q <= 1'b0;
       done_blocks_q <= 3'd6;
+      p_advance_q <= 1'b0;
     end else begin
       if (!stall) begin
         p_valid_q <= x_valid_q;
@@ -974,14 +977,16 @@ module irec_pred (
       end
 
       // Track readout progress
-      if (x_advance) begin
-        if (x_block_q == 3'd0 && x_row_q == 3'd0) begin
-          read_tag_q <= ~read_tag_q;
-          done_blocks_q <= '0;
-        end
-        if (x_row_q == 3'd7) begin
-          done_blocks_q <= x_block_q + 3'd1;
-        end
+      // A block counts as done one cycle after its last row, when that row's
+      // first-column write lands. A new macroblock's start wins over the
+      // previous block's count.
+      p_advance_q <= x_advance;
+      if (p_advance_q && p_row_q == 3'd7) begin
+        done_blocks_q <= p_block_q + 3'd1;
+      end
+      if (x_advance && x_block_q == 3'd0 && x_row_q == 3'd0) begin
+        read_tag_q <= ~read_tag_q;
+        done_blocks_q <= '0;
       end
     end
   end
@@ -993,6 +998,7 @@ module irec_pred (
       end
       p_row_q <= x_row_q;
       p_block_q <= x_block_q;
+      p_left_select_q <= x_left_select_q;
       p_dc_lane_q <= x_intra_q && x_row_q == 3'd0;
       p_ac_step_q <= ac_step(x_m_q, x_h_q);
       p_dc_step_q <= dc_step(x_m_q);
@@ -1040,6 +1046,13 @@ module irec_pred (
     end
   end
 
+  // Check that no row reads a column entry whose write is still pending
+  always_ff @(posedge clk) begin
+    if (rst_n && p_advance_q && x_valid_q && !x_end_q) begin
+      assert ((p_left_select_q & x_left_select_q) == 28'd0);
+    end
+  end
+
   // Neighbor registers
 
   assign {result_kind, result_index} = source_decode(stage_source_q[4]);
@@ -1068,7 +1081,7 @@ module irec_pred (
       end
     end
 
-    // Keep the first row and column after prediction
+    // Keep the first row after prediction
     if (x_advance) begin
       for (int i = 0; i < 2; i++) begin
         if (x_keep_q && x_top_select_q[i]) begin
@@ -1077,10 +1090,16 @@ module irec_pred (
           end
         end
       end
+    end
+
+    // Keep the first column a cycle after prediction
+    // Lane 0 reaches all 28 column entries, so it is written from its pipeline
+    // register. The next read of an entry comes at least eight rows later.
+    if (p_advance_q) begin
       for (int i = 0; i < 4; i++) begin
         for (int e = 0; e < 7; e++) begin
-          if (x_left_select_q[7 * i + e]) begin
-            column_q[i][e] <= lane[0];
+          if (p_left_select_q[7 * i + e]) begin
+            column_q[i][e] <= p_lane_q[0];
           end
         end
       end
