@@ -161,8 +161,6 @@ proc is_buffer {inst} {
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 set port_buffers 0
-set scan_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set scan_delays 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} continue
@@ -205,34 +203,9 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr port_buffers
-
-  # Delay each scan input at its chain head
-  # The scan inputs' budget is taken at the port registers' clock, and a
-  # chain head on a gated branch is clocked up to 0.25 ns later, so a
-  # buffer alone missed hold at the fast corner in shift and capture (run
-  # F10: scan_in[1] -0.061 ns). The delay cell stands beside the head's SCD
-  # pin, so the port buffer still drives the long wire.
-  if {[string match scan_in* [$bterm getName]]} {
-    foreach iterm $direct {
-      if {[[$iterm getMTerm] getName] ne "SCD"} continue
-      set head [$iterm getInst]
-      set delay [odb::dbInst_create $block $scan_delay_master ${name}_scan_delay]
-      if {$delay eq "NULL"} {
-        error "eco: [$bterm getName] reaches more than one SCD pin"
-      }
-      set delayed [odb::dbNet_create $block ${name}_scan_delay_net]
-      $iterm disconnect
-      $iterm connect $delayed
-      [$delay findITerm A] connect $buffered
-      [$delay findITerm X] connect $delayed
-      $delay setLocation {*}[$head getLocation]
-      $delay setPlacementStatus PLACED
-      incr scan_delays
-    }
-  }
 }
 global_connect
-progress "buffered $port_buffers ports, delayed $scan_delays scan inputs"
+progress "buffered $port_buffers ports"
 
 # Lock the cells again, the port buffers included until the legalization
 foreach inst [$block getInsts] {

@@ -143,8 +143,28 @@ foreach {port clock chain} $chains {
   buffer_chain_port "scan_in\[$port\]"
   buffer_chain_port "scan_out\[$port\]"
 }
+
+# Delay each chain's input at its first flop
+# The scan inputs' budget is taken at the port registers' clock, and a chain
+# head on a gated branch is clocked up to 0.25 ns later. With the buffer
+# alone, run F10 missed hold by 0.061 ns at the fast corner in shift and
+# capture (scan_in[1]), after the hold repair's margin had gone in routing.
+# The delay cell stands beside the head, so the buffer drives the long wire.
+set scan_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach {port clock chain} $chains {
+  set head [lindex $chain 0 0]
+  set input_net [[[$block findInst "scan_in_${port}_port_buffer"] findITerm X] getNet]
+  set delay [odb::dbInst_create $block $scan_delay_master "scan_in_${port}_delay"]
+  set delayed [odb::dbNet_create $block "scan_in_${port}_delay_net"]
+  [$delay findITerm A] connect $input_net
+  [$head findITerm SCD] disconnect
+  [$head findITerm SCD] connect $delayed
+  [$delay findITerm X] connect $delayed
+  $delay setLocation {*}[$head getLocation]
+  $delay setPlacementStatus PLACED
+}
 global_connect
-puts "scan: [expr {2 * [llength $chains] / 3}] chain ports buffered"
+puts "scan: [expr {2 * [llength $chains] / 3}] chain ports buffered, each input delayed at its first flop"
 
 # Buffer the scan enable at its port
 # The RTL leaves scan_en unused, so placement found no load to buffer. With a
@@ -174,7 +194,11 @@ foreach {port clock chain} $chains {
       [[$output_buffer findITerm X] getNet] ne [[$block findBTerm "scan_out\[$port\]"] getNet]} {
     error "scan: chain $port has a port buffer off its pin"
   }
-  set net [[$input_buffer findITerm X] getNet]
+  set input_delay [$block findInst "scan_in_${port}_delay"]
+  if {[[$input_delay findITerm A] getNet] ne [[$input_buffer findITerm X] getNet]} {
+    error "scan: chain $port has its input delay off the port buffer"
+  }
+  set net [[$input_delay findITerm X] getNet]
   set traced 0
   while {1} {
     set loads [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SCD" ? [$iterm getInst] : [continue]}}]
