@@ -299,6 +299,14 @@ sat12. The unit keeps, for every intra block, its reconstructed quantized DC,
 first row and first column (after prediction), and its macroblock's m and h.
 An inter macroblock leaves its blocks unavailable.
 
+A first-column value is written into the left-neighbor registers one cycle
+after its row is predicted, from the registered lane 0. Because every block
+sends its eight rows in order, an entry is read again eight rows later at the
+earliest, and a block counts as finished for the rescaling of the next
+macroblock's left neighbors only once its last write has landed. An assertion
+in the RTL, checked in every bench run, holds that no row reads an entry
+whose write is still pending.
+
 Dequantization
 ~~~~~~~~~~~~~~
 

@@ -70,7 +70,7 @@ proc check_constraints {stage} {
     }
   }
 
-  # Find the chain heads, through any port buffers
+  # Find the chain heads, through any port buffers and delay cells
   set chain_heads [dict create]
   set nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -86,7 +86,7 @@ proc check_constraints {stage} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           dict set chain_heads [string map {\\ ""} [$inst getName]]/SCD 1
-        } elseif {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+        } elseif {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd3_1}} {
           lappend next [[$inst findITerm X] getNet]
         }
       }
