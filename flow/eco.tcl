@@ -213,6 +213,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout
+# The repair judges every net on its Steiner tree, which the routes exceed:
+# run F10 kept 89 capacitance misses (worst 390.9 fF against 300 fF) and 16
+# slew misses on nets that the repair had found within the limits, so the
+# limits are tightened by the margins below.
+set eco_slew_margin 20
+set eco_cap_margin 30
 # Buffering along the routed nets' guides stops with RSZ-0074 on this
 # database, so the repair estimates the nets it changes from Steiner trees,
 # and the other nets keep their extracted parasitics. The case analysis on
@@ -223,7 +229,7 @@ foreach inst [$block getInsts] {
 est::set_parasitics_src placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 1000 [current_design]
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 read_constraints $sdc_dir/irec_func.sdc
 set_max_fanout 8 [current_design]
 progress "repaired slew and capacitance"
