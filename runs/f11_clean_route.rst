@@ -7,8 +7,8 @@ and the south pins kept off the supply straps of commit b443239) through
 `make signoff SIGNOFF_FLAGS=--record` in F10's build folder. The
 floorplan changed, so every stage after synthesis ran again. Every stage
 ran on 4 threads, the routers on 12. F12 is the next pass, with the RTL
-and flow changes that F10 and F11 called for; it was started at the end
-of the session and reached no stage that this record can report.
+and flow changes that F10 and F11 called for; it was stopped in its
+detailed route.
 
 F11: routing, antennas, DRC and LVS pass
 ----------------------------------------
@@ -89,7 +89,7 @@ Setup. Two families make 240 of the 285 misses. The worst path runs from
 (``sg13g2_buf_1``, driving 82 to 308 fF) to the four-way select of the
 above-row SRAMs' read data, 2.0 ns in a ``nand2_1`` driving 265 fF
 alone. The ECO's sizing pass left these buffers at their smallest size;
-why it did was not found in this session. The second family is F10's:
+why it did was not found. The second family is F10's:
 225 endpoints from the predictor's row counter to ``u_pred.column_q``
 (worst -0.522 ns), where lane 0 fans out to 336 register bits after the
 left predictor's add.
@@ -138,10 +138,49 @@ F12: the changes that follow
   purpose.
 
 None of these has been through a full pass. F12 was restarted from the
-floorplan after the last commit and was stopped with the session.
+floorplan at commit 122e9ef and was stopped in its detailed route. Its stages up to the repair stage, against F11's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - F11 (369be38)
+     - F12 (122e9ef)
+   * - placement, setup / hold fast (ns)
+     - +0.074 / -0.298
+     - -0.479 / -0.298
+   * - clock tree, setup / hold fast (ns)
+     - +0.008 / +0.026
+     - +0.010 / +0.030
+   * - first global route, setup (ns)
+     - -0.936 (TNS -291.4)
+     - -0.990 (TNS -112.3)
+   * - repair stage, setup (ns)
+     - -0.212 (TNS -17.0)
+     - -0.648 (TNS -1.9)
+   * - repair stage, hold fast / slow (ns)
+     - -0.008 / +0.021
+     - -0.018 / -0.024
+   * - repair stage, test-mode hold fast (ns)
+     - +0.030
+     - +0.030
+   * - overflow after the repair stage
+     - 0
+     - 0
+
+The placed worst path of F12 runs from ``u_xform.transpose_full`` through
+the predictor's stall to the enables of its pipeline registers
+(``u_pred.ram_column_q[1]``, -0.479 ns); the new registers add 29 loads to
+that stall, and the clock-tree stage's repair closed it (+0.010 ns). After
+the repair stage, total negative slack fell from -17.0 to -1.9 ns, and the
+``column_q`` family is gone from the worst paths, but the worst path is
+worse: ``u_pred.load_low_q[2]`` to ``u_coef_in.coef_ready``, where an
+``inv_1`` drives 263 fF (1.14 ns) and a ``nand4_1`` takes 1.70 ns. As with
+F11's worst path, timing repair left a minimum-size cell on a long wire.
 
 Not run
 -------
 
 The kit's extra DRC rules and density were not checked, as in F10. The
-stricter antenna deck was not run. F12's figures do not exist yet.
+stricter antenna deck was not run. F12 has no routed figures and no
+sign-off.

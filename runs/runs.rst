@@ -290,6 +290,13 @@ Clock-tree and scan runs on the placed database of P3:
      - -0.008 after ``grepair``; +0.022 fast, -0.013 slow after the ECO; -0.086 in ``shift`` and ``capture``
      - 2.692 on the routed slow SPEF
      - F11 and F12: a clean routed ECO, and the predictor's first-column write
+   * - F12
+     - fdd4c57
+     - every stage after synthesis in a new build folder, flow 122e9ef: placed setup -0.479 ns; first global route and ``grepair`` 0 overflows; stopped in the detailed route, no routed database
+     - +0.010 after the tree; -0.990 at global route; -0.648 after ``grepair`` (TNS -1.9)
+     - +0.030 after the tree; -0.335 at global route; -0.018 fast, -0.024 slow after ``grepair``; +0.030 in ``shift`` and ``capture``
+     - not measured
+     - F11 and F12: a clean routed ECO, and the predictor's first-column write
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

@@ -49,8 +49,10 @@ The head of the repository differs from F11 in commits fdd4c57 (the
 predictor change above, and repair margins in the ECO), aff0d43 (a delay
 cell at every scan chain head, for the test-mode hold miss) and 122e9ef
 (the constraint check traces chain heads through those cells). None of
-them has been through a full pass: run F12 was started on them and stopped
-with the session, so the figures below are F11's unless a row names
+them has been through a full pass: run F12 on them was stopped in its
+detailed route. Up to its repair stage it has no overflow, setup -0.648 ns
+with TNS -1.9 ns (F11: -0.212 ns, TNS -17.0 ns) and test-mode hold met
+(record F11 and F12). The figures below are F11's unless a row names
 another run.
 
 Closed (run F11 unless named):
