@@ -33,9 +33,38 @@ proc load_stage {odb {mode func}} {
   set_dont_use $dont_use_cells
   read_constraints $sdc_dir/irec_$mode.sdc
   source $platform_dir/setRC.tcl
+  scale_wire_rc
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   }
+}
+
+# Scale the platform's wire RC to each loaded corner
+proc scale_wire_rc {} {
+  global platform_dir corner_cap_scales corner_libs
+  set text [read [set channel [open $platform_dir/setRC.tcl]]][close $channel]
+  set layers 0
+  foreach {match layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text] {
+    foreach corner [dict keys $corner_libs] {
+      set scaled [expr {$capacitance * [dict get $corner_cap_scales $corner]}]
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $scaled
+    }
+    incr layers
+  }
+  foreach kind {signal clock} {
+    if {![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)\$" $text match resistance capacitance]} {
+      error "scale_wire_rc: no set_wire_rc -$kind line in $platform_dir/setRC.tcl"
+    }
+    foreach corner [dict keys $corner_libs] {
+      set scaled [expr {$capacitance * [dict get $corner_cap_scales $corner]}]
+      set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance $scaled
+    }
+  }
+  if {$layers == 0} {
+    error "scale_wire_rc: no set_layer_rc line in $platform_dir/setRC.tcl"
+  }
+  puts "scale_wire_rc: scaled $layers layers to [dict keys $corner_libs]"
 }
 
 # Read an SDC and stop on any object that it names but does not find

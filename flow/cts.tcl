@@ -66,7 +66,7 @@ puts "cts: [llength $gates] clock gates copied $copies times over $clock_gate_re
 # the constraints are read again.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints $sdc_dir/irec_func.sdc
 
 # Take the macros' clock pins off the clock net

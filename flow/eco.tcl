@@ -22,7 +22,6 @@ progress "loaded [llength [$block getInsts]] cells"
 # The rules hold one nominal process corner. The slow corner is timed with
 # maximum RC and the fast one with minimum RC, about 11% from nominal, as
 # sign-off times them, so each corner's SPEF scales the capacitance unit.
-set corner_cap_scales [dict create slow 1.12 fast 0.88]
 proc extract_routes {stem} {
   global platform_dir corner_cap_scales
   define_process_corner -ext_model_index 0 nominal
@@ -54,32 +53,6 @@ proc read_corner_spefs {stem} {
   dict for {corner scale} $corner_cap_scales {
     read_spef -corner $corner ${stem}_$corner.spef
   }
-}
-
-# Scale the estimated wires of the changed nets the same way
-proc scale_wire_rc {} {
-  global platform_dir corner_cap_scales
-  set text [read [set channel [open $platform_dir/setRC.tcl]]][close $channel]
-  set layers 0
-  foreach {match layer resistance capacitance} [regexp -all -inline -line \
-      {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text] {
-    dict for {corner scale} $corner_cap_scales {
-      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    }
-    incr layers
-  }
-  foreach kind {signal clock} {
-    if {![regexp -line "^set_wire_rc -$kind -resistance (\\S+) -capacitance (\\S+)\$" $text match resistance capacitance]} {
-      error "eco: no set_wire_rc -$kind line in $platform_dir/setRC.tcl"
-    }
-    dict for {corner scale} $corner_cap_scales {
-      set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    }
-  }
-  if {$layers == 0} {
-    error "eco: no set_layer_rc line in $platform_dir/setRC.tcl"
-  }
-  progress "scaled the wire RC of $layers layers to the corners"
 }
 
 # Extract in a session of its own, then repair in another
@@ -120,7 +93,6 @@ proc report_misses {label} {
 }
 
 read_corner_spefs $build_dir/5_route
-scale_wire_rc
 set summary [report_misses before]
 
 # List a net's pins with their cells' masters and places

@@ -15,12 +15,18 @@
 #   shift    hold repair with scan_en and test_mode high
 #   capture  hold repair with test_mode high and scan_en low
 #   route    legalize, route globally again, report in the functional mode
+#   refine   repair once more on the new global route, legalize, route again
+#
+# The second round is there because the first repair's incremental routes
+# differ from a full route: in run F12 the route step took setup from +0.001
+# to -0.648 ns.
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/groute_report.tcl
 set ::clock_tree_built 1
 set step $::env(FLOW_STEP)
-set inputs {func 5_groute.odb shift 5_grepair_func.odb capture 5_grepair_shift.odb route 5_grepair_capture.odb}
+set inputs {func 5_groute.odb shift 5_grepair_func.odb capture 5_grepair_shift.odb
+  route 5_grepair_capture.odb refine 5_grepair_route.odb}
 if {![dict exists $inputs $step]} {
   error "grepair: unknown FLOW_STEP $step"
 }
@@ -43,23 +49,25 @@ proc stamp {label} {
 }
 set before [llength [$block getInsts]]
 
-if {$step eq "func"} {
+if {$step in {func refine}} {
   estimate_parasitics -global_routing
   stamp loaded
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/grepair_drv_before.rpt
+  if {$step eq "func"} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/grepair_drv_before.rpt
+  }
 
   # Repair slew, capacitance and fanout on the routed wires
   # The functional constraints hold scan_en and test_mode by case analysis,
   # and repair_design leaves a constant net alone, so the case analysis is
   # lifted while it runs and the constraints are read again after.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   read_constraints $sdc_dir/irec_func.sdc
   estimate_parasitics -global_routing
   stamp repair_design
 
-  # Repair setup, then hold at both corners with the clock-tree stage's margins
-  repair_timing -setup -setup_margin $setup_margin
+  # Repair setup with this stage's margin, then hold at both corners
+  repair_timing -setup -setup_margin $grepair_setup_margin
   stamp repair_setup
   repair_timing -hold -hold_margin $hold_margin
   stamp repair_hold
@@ -75,7 +83,7 @@ if {$step in {shift capture}} {
   stamp repair_hold
 }
 
-if {$step ne "route"} {
+if {$step in {func shift capture}} {
   puts "grepair: $step repair added [expr {[llength [$block getInsts]] - $before}] cells"
   save_stage 5_grepair_$step.odb
   exit 0
@@ -103,6 +111,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $second_route_cl
 file delete -force $build_dir/reports/grepair_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/grepair_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $route_congestion_iterations
+if {$step eq "route"} {
+  save_stage 5_grepair_route.odb
+  report_groute_timing grepair_route grepair_route
+  exit 0
+}
+puts "grepair: refine repair added [expr {[llength [$block getInsts]] - $before}] cells"
 save_stage 5_grepair.odb
 
 # Report overflow by region, timing, and the electrical violations left

@@ -240,7 +240,7 @@ foreach inst $fixed {
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -9,6 +9,11 @@ set corner_libs [dict create \
   slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
 
+# Wire capacitance of each corner against the extraction rules' nominal
+# Sign-off times the slow corner with maximum RC and the fast one with minimum
+# RC, about 11% from nominal, so every stage's estimates are scaled the same way.
+set corner_cap_scales [dict create slow 1.12 fast 0.88]
+
 # Floorplan: core size and outline
 set core_utilization 0.54
 set core_aspect 2.0
@@ -100,9 +105,23 @@ set macro_clock_lead_tolerance 0.15
 # Clock tree: macro delay cells, longest first, with their delay at the slow corner
 set macro_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.25}
 
+# Repair: slew and capacitance targets under the kit's limits
+# The kit allows 2.507 ns and 300 fF, so the repairs left sg13g2_buf_1 and
+# sg13g2_inv_1 cells driving 240 to 310 fF at 1.5 to 2.5 ns of slew on the
+# worst paths of runs F11 and F12, and 8,489 pins of F11's route switched
+# slower than 1 ns. Each repair before routing therefore aims at about 1.0 ns
+# and 180 fF.
+set repair_slew_margin 60
+set repair_cap_margin 40
+
 # Repair after the tree
 set hold_margin 0.03
 set setup_margin 0.0
+
+# Repair on the global route: setup margin
+# In run F12 the second global route after the repair took setup from +0.001
+# to -0.648 ns, so the repair on the global route aims above zero.
+set grepair_setup_margin 0.2
 
 # Global route: capacity left on each layer
 # Pin access and the supply via stacks take about half of Metal2 and a third

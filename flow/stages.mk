@@ -89,7 +89,7 @@ grepair: groute
 	$(FLOW_STAGE) grepair $(FLOW_BUILD)/5_grepair.odb \
 	  "$(FLOW_BUILD)/5_groute.odb $(IREC_ROOT)/flow/grepair.tcl $(IREC_ROOT)/flow/groute_report.tcl \
 	   $(IREC_ROOT)/constraints/irec_shift.sdc $(IREC_ROOT)/constraints/irec_capture.sdc $(FLOW_SHARED)" \
-	  "for step in func shift capture route; do \
+	  "for step in func shift capture route refine; do \
 	     FLOW_STEP=\$$step $(FLOW_OPENROAD) $(IREC_ROOT)/flow/grepair.tcl || exit 1; \
 	   done"
 

@@ -28,7 +28,7 @@ load_stage 6_final.odb
 # The rules hold one nominal process corner. The slow corner takes maximum RC
 # and the fast one minimum RC, about 11% from nominal, so the corner's SPEF
 # scales the capacitance unit.
-set cap_scale [dict get {slow 1.12 fast 0.88} $corner]
+set cap_scale [dict get $corner_cap_scales $corner]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $views_dir/irec_${corner}_nominal.spef
