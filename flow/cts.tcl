@@ -63,10 +63,13 @@ puts "cts: [llength $gates] clock gates copied $copies times over $clock_gate_re
 # The functional constraints hold scan_en and test_mode by case analysis, and
 # repair_design leaves a constant net alone, so the case analysis is lifted
 # while the scan enable (every SCE pin) and test_mode trees are built, then
-# the constraints are read again.
+# the constraints are read again. These trees are built to the kit's limits:
+# aiming 60% under them, the repair of run F13's first try was still in its
+# first iteration after 15 minutes, where F12's whole clock-tree stage took six.
+# The repair on the global route tightens every tree afterwards.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design
 read_constraints $sdc_dir/irec_func.sdc
 
 # Take the macros' clock pins off the clock net
@@ -360,6 +363,92 @@ foreach net [$block getNets] {
   puts "cts: [$driver getName] drove [llength $loads] pins, split into $groups groups"
 }
 puts "cts: $splits buffers added to keep the tree within a fanout of $clock_cluster_size"
+
+# Move registers that hang on a branch net far from its driver onto a leaf
+# The builder can leave a register on a net that also feeds leaf buffers: in
+# run F11, u_ovl_ram_2/rdata[29] sat 300 um from its level-8 driver on a
+# 0.31 pF net, at 287 ps of clock slew against 150 ps. Each such register
+# moves to the nearest leaf of the same root that has room, so its gating and
+# its clock stay the same.
+proc is_tree_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkbuf_* $name] || [string match clock_split_* $name]}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_tree_buffer $driver]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set tree_leaves [dict create]
+set branches {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_tree_buffer $driver]} continue
+  set buffers 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_tree_buffer [$iterm getInst]]} {
+      incr buffers
+    } else {
+      incr sinks
+    }
+  }
+  if {$buffers == 0} {
+    dict lappend tree_leaves [tree_root $net] [list $net $driver [expr {$buffers + $sinks}]]
+  } elseif {$sinks > 0} {
+    lappend branches $net
+  }
+}
+set reach [expr {round($clock_cluster_diameter * $dbu)}]
+set moved 0
+foreach net $branches {
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  set root [tree_root $net]
+  if {![dict exists $tree_leaves $root]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach leaf [dict get $tree_leaves $root] {
+      lassign $leaf leaf_net leaf_driver count
+      if {$count < $clock_cluster_size} {
+        lassign [$leaf_driver getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} continue
+    set leaf [lindex [dict get $tree_leaves $root] $best]
+    $iterm disconnect
+    $iterm connect [lindex $leaf 0]
+    dict set tree_leaves $root [lreplace [dict get $tree_leaves $root] $best $best [lreplace $leaf 2 2 [expr {[lindex $leaf 2] + 1}]]]
+    incr moved
+    puts "cts: moved [$inst getName] from [$net getName] to [[lindex $leaf 0] getName], [expr {$best_distance / $dbu}] um from its driver"
+  }
+}
+puts "cts: $moved registers moved from branch nets onto leaves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
