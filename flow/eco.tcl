@@ -184,6 +184,106 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
+# Size up the slow drivers of the failing paths on the extracted wires
+# repair_timing estimates every net that it touches from a Steiner tree, which
+# on run F11's route held a third of the extracted capacitance of the nets
+# that leave the macro channels (82 fF against 235 fF on one select net). Its
+# sizing judged the worst path at -0.133 ns that the extracted wires put at
+# -0.883 ns. replace_cell keeps each net's extracted parasitics, so here every
+# trial is timed on the routed wires. A driver whose stage takes longer than
+# the bound below takes its next size up when that raises the total negative
+# slack without lowering the worst slack. Each trial costs about 50 ms of
+# timing, so only stages slower than the bound are tried, and the bound is
+# halved, down to its floor, whenever a pass keeps nothing. Hold is repaired
+# after.
+set eco_sizing_passes 40
+set eco_sizing_paths 300
+set eco_sizing_stage_bounds {0.25e-9 0.1e-9}
+proc stronger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master match family strength]} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach lib_cell [get_lib_cells */${family}_*] {
+    set name [get_property $lib_cell name]
+    if {$name in $dont_use_cells || ![regexp "^${family}_(\\d+)\$" $name match candidate]} continue
+    if {$candidate > $strength && ($best eq "" || $candidate < $best_strength)} {
+      set best $name
+      set best_strength $candidate
+    }
+  }
+  return $best
+}
+proc setup_totals {} {
+  set slow [sta::find_scene slow]
+  return [list [sta::total_negative_slack_scene_cmd $slow max] [sta::worst_slack_scene $slow max]]
+}
+proc size_on_extracted_wires {} {
+  global eco_sizing_passes eco_sizing_paths eco_sizing_stage_bounds
+  lassign $eco_sizing_stage_bounds min_stage stage_floor
+  set resized [dict create]
+  lassign [setup_totals] tns wns
+  for {set pass 1} {$pass <= $eco_sizing_passes} {incr pass} {
+    set path_ends [find_timing_paths -path_delay max -group_path_count $eco_sizing_paths \
+      -endpoint_path_count 1 -slack_max 0 -scenes slow]
+    if {![llength $path_ends]} break
+    # Read the candidates first, since a replaced cell invalidates the paths
+    set candidates {}
+    set seen [dict create]
+    foreach path_end $path_ends {
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set stage [expr {$previous eq "" ? 0.0 : ($arrival - $previous) * 1e-9}]
+        set previous $arrival
+        if {[get_property $pin direction] ne "output" || $stage < $min_stage} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {![dict exists $seen $name]} {
+          dict set seen $name 1
+          lappend candidates $cell
+        }
+      }
+    }
+
+    # Try each candidate's next size up
+    set trials 0
+    set kept 0
+    foreach cell $candidates {
+      set master [get_property $cell ref_name]
+      set stronger [stronger_cell $master]
+      if {$stronger eq ""} continue
+      replace_cell $cell $stronger
+      incr trials
+      lassign [setup_totals] new_tns new_wns
+      if {$new_tns > $tns + 1e-12 && $new_wns >= $wns} {
+        set tns $new_tns
+        set wns $new_wns
+        incr kept
+        set name [get_full_name $cell]
+        if {![dict exists $resized $name]} {
+          dict set resized $name $master
+        }
+      } else {
+        replace_cell $cell $master
+      }
+    }
+    set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+    progress [format "sizing pass %d on the extracted wires, stages over %.2f ns: %d of %d trials kept, setup WNS %.3f TNS %.3f, hold_fast WNS %.3f" \
+      $pass [expr {$min_stage * 1e9}] $kept $trials [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+    if {$kept == 0} {
+      if {$min_stage <= $stage_floor} break
+      set min_stage [expr {max($min_stage / 2.0, $stage_floor)}]
+    }
+  }
+  return [dict size $resized]
+}
+set extracted_sizing [size_on_extracted_wires]
+progress "sized $extracted_sizing cells on the extracted wires"
+
 # Repair slew, capacitance and fanout
 # The repair judges every net on its Steiner tree, which the routes exceed:
 # run F10 kept 89 capacitance misses (worst 390.9 fF against 300 fF) and 16
@@ -256,8 +356,11 @@ detailed_placement
 # Its repair was judged where it stood, and its wires were built there. Of
 # the 316 cells resized in the trial on run F4's route, 167 moved, one by
 # 82 um. The old size fitted its old place, so a second legalization finds
-# room for it there.
-set eco_max_move [expr {round(10.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+# room for it there. The bound is 50 um: the cells sized on the extracted
+# wires drive nets of 100 to 400 um, and on run F12's route a bound of 10 um
+# gave 15 of them back their old size and took the estimated setup from
+# +0.008 to -1.398 ns.
+set eco_max_move [expr {round(50.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set reverted 0
 dict for {name cell} $cells_before {
   set inst [$block findInst $name]
