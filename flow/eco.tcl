@@ -8,13 +8,23 @@ if {$step ni {extract repair}} {
 }
 set started [clock seconds]
 
+# Input and output databases
+# A second round can run on the first one's result under its own names.
+set eco_input 5_route
+set eco_output 5_eco
+if {[info exists ::env(FLOW_ECO_INPUT)]} {
+  set eco_input $::env(FLOW_ECO_INPUT)
+  set eco_output $::env(FLOW_ECO_OUTPUT)
+}
+set eco_name [string range $eco_output 2 end]
+
 # Print a step's progress with the time since the start
 proc progress {message} {
   global started
   puts [format "eco: %s (%d s)" $message [expr {[clock seconds] - $started}]]
 }
 
-load_stage 5_route.odb
+load_stage $eco_input.odb
 set block [ord::get_db_block]
 progress "loaded [llength [$block getInsts]] cells"
 
@@ -60,7 +70,7 @@ proc read_corner_spefs {stem} {
 # detailed router reads such wires onto wrong layers: a 200 um square of the
 # routed design showed 15,955 markers after extract_parasitics, 7 before.
 if {$step eq "extract"} {
-  extract_routes $build_dir/5_route
+  extract_routes $build_dir/$eco_input
   exit
 }
 
@@ -68,14 +78,14 @@ if {$step eq "extract"} {
 # The sta count functions crash on this build (CheckFanouts), so the misses
 # are counted from report_check_types.
 proc report_misses {label} {
-  global build_dir
+  global build_dir eco_name
   set lines {}
   foreach {name scene side} {setup_slow slow max hold_fast fast min hold_slow slow min} {
     set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
     lappend lines [format "eco: %s %s WNS %.3f ns TNS %.3f ns" $label $name $wns $tns]
   }
-  set report $build_dir/reports/eco_${label}_drv.rpt
+  set report $build_dir/reports/${eco_name}_${label}_drv.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set counts [dict create slew 0 capacitance 0 fanout 0]
   set section ""
@@ -92,7 +102,7 @@ proc report_misses {label} {
   return $lines
 }
 
-read_corner_spefs $build_dir/5_route
+read_corner_spefs $build_dir/$eco_input
 set summary [report_misses before]
 
 # List a net's pins with their cells' masters and places
@@ -458,7 +468,7 @@ if {[info exists ::env(FLOW_ROUTE_END_ITERATION)]} {
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+    detailed_route -output_drc $build_dir/reports/${eco_name}_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
   } message]
   set text [utl::teeStringEnd]
   if {!$failed} {
@@ -491,7 +501,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {$antenna_nets == 0} break
   repair_antennas -iterations 1 -ratio_margin 10
   global_connect
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+  detailed_route -output_drc $build_dir/reports/${eco_name}_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
   progress "antenna round $round: $antenna_nets nets before, [detailed_route_num_drvs] router violations after"
 }
 
@@ -500,21 +510,21 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # markers of a type.
 global_connect
 set violations [detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/reports/${eco_name}_antennas.rpt]
 progress "$violations router violations, $antenna_nets antenna nets"
 
 # Save, then stop on an unrouted net
-save_stage 5_eco.odb
+save_stage $eco_output.odb
 if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"
 }
 
 # Extract again and report the misses left
-extract_routes $build_dir/5_eco
-read_corner_spefs $build_dir/5_eco
+extract_routes $build_dir/$eco_output
+read_corner_spefs $build_dir/$eco_output
 lappend summary {*}[report_misses after] \
   "eco: changed_nets [llength $changed_nets] router_violations $violations antenna_nets $antenna_nets"
-set channel [open $build_dir/reports/eco_summary.rpt w]
+set channel [open $build_dir/reports/${eco_name}_summary.rpt w]
 puts $channel [join $summary \n]
 close $channel
-progress "summary in $build_dir/reports/eco_summary.rpt"
+progress "summary in $build_dir/reports/${eco_name}_summary.rpt"
