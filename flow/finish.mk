@@ -1,6 +1,6 @@
 # IREC routing, fill, final layout and hand-off views
 
-.PHONY: droute eco eco2 fill final views
+.PHONY: droute eco fill final views
 
 # Antenna repair and detailed route
 droute: grepair
@@ -16,18 +16,10 @@ eco: droute
 	  "FLOW_STEP=extract $(FLOW_OPENROAD) $(IREC_ROOT)/flow/eco.tcl && \
 	   FLOW_STEP=repair $(FLOW_OPENROAD) $(IREC_ROOT)/flow/eco.tcl"
 
-# A second round on the first one's extracted wires
-# Each round's reroute moves some wires, so the misses that it leaves are
-# sized and repaired once more on the extraction that the first round wrote.
-eco2: eco
-	$(FLOW_STAGE) eco2 $(FLOW_BUILD)/5_eco2.odb \
-	  "$(FLOW_BUILD)/5_eco.odb $(IREC_ROOT)/flow/eco.tcl $(FLOW_SHARED)" \
-	  "FLOW_ECO_INPUT=5_eco FLOW_ECO_OUTPUT=5_eco2 FLOW_STEP=repair $(FLOW_OPENROAD) $(IREC_ROOT)/flow/eco.tcl"
-
 # Fill cells in the routed rows
-fill: eco2
+fill: eco
 	$(FLOW_STAGE) fill $(FLOW_BUILD)/5_fill.odb \
-	  "$(FLOW_BUILD)/5_eco2.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_BUILD)/5_eco.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
 	  "FLOW_STEP=fill $(FLOW_OPENROAD) $(IREC_ROOT)/flow/final.tcl"
 
 # Final database, DEF and netlist, then the merged GDS and its picture
