@@ -14,13 +14,14 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-![Routed layout of run F11](runs/f11_route.png)
+![Routed layout of run F13](runs/f13_route.png)
 
-Routed layout of run F11, drawn from its GDS (Metal2 blue, Metal3 green,
+Routed layout of run F13, drawn from its GDS (Metal2 blue, Metal3 green,
 Metal4 orange, Metal5 purple, TopMetal1 grey, the 18 um straps): the logic
 band along the north edge, the two macro columns in the south with logic
-in their 200 um channels, and the centre corridor. The placement picture is
-`runs/f11_place.png`.
+in their 200 um channels, and the centre corridor. The darkest area, in
+the band's west, is the inverse-scan buffer. The placement picture is
+`runs/f13_place.png`.
 
 ## Status
 
@@ -34,94 +35,93 @@ commit fdd4c57 writes the predictor's first-column registers a cycle after
 prediction (F10: 318 of 363 setup misses, F11: 225 of 285, end at
 `u_pred.column_q`). The bench, coverage and mutant checks pass on each.
 
-The latest full pass is run F11 (RTL of commit 3e19974, flow and sign-off
-configuration of commit 369be38; record F11 and F12). `make signoff` rebuilt
-every stage after synthesis, the routed ECO, fill, the GDS and the views,
-and ran the full `signoff run` in every mode (`func`, `shift`, `capture`)
-at the slow, typical and fast corners and the project's own scripts.
-Routing, antenna, DRC and LVS are clean: sign-off finds no error in any of
-them. Its verdict is SIGNOFF FAIL, because the pending rows of those four
-checks no longer matched anything (sign-off asks for such rows to be
-removed, and they have been); slack, clocks and electrical stay open, each
-with its figure in `signoff/pending`. The design is not signed off.
+The latest full pass is run F13 (RTL of commit fdd4c57, flow and sign-off
+configuration of commit 0e53d4e; record F13). `make signoff` rebuilt every
+stage from an empty build folder, the routed ECO, fill, the GDS and the
+views, and ran the full `signoff run` in every mode (`func`, `shift`,
+`capture`) at the slow, typical and fast corners and the project's own
+scripts. Timing is met in every mode and corner: setup +0.010 ns at the
+slow corner in `func`, hold +0.029 ns at the fast corner, with no slew,
+capacitance or clock-slew miss. Its verdict is SIGNOFF FAIL on one
+routing short: the net `u_pred.u_iscan.g_buffer[0].g_entry[14].level_q[11]`
+touches VDD on Metal4 at (493.4, 1334.3) um, which routing and LVS both
+report. It lies in the one 100 um square of the logic band where the
+detailed route and the ECO's bounded router left their markers. The
+slack, clocks and electrical checks failed only on their pending rows,
+which no longer matched anything and have been removed; routing and LVS
+now stand in `signoff/pending` with that short. The design is not signed
+off.
 
-The head of the repository differs from F11 in commits fdd4c57 (the
-predictor change above, and repair margins in the ECO), aff0d43 (a delay
-cell at every scan chain head, for the test-mode hold miss) and 122e9ef
-(the constraint check traces chain heads through those cells). None of
-them has been through a full pass: run F12 on them was stopped in its
-detailed route. Up to its repair stage it has no overflow, setup -0.648 ns
-with TNS -1.9 ns (F11: -0.212 ns, TNS -17.0 ns) and test-mode hold met
-(record F11 and F12). The figures below are F11's unless a row names
-another run.
+F13's changes answer F11's misses (setup -0.962 ns, 25 slew and 79
+capacitance misses, 3 clock pins over the slew limit): every repair
+before routing aims 60% under the kit's slew limit and 40% under its
+capacitance limit, every stage times the wires at the corners'
+capacitance, the repair stage repairs twice on fresh global routes, the
+clock-tree stage moves registers off the tree's branch nets, and the ECO
+sizes the failing paths' slow drivers on the extracted wires. The figures
+below are F13's unless a row names another run.
 
-Closed (run F11 unless named):
+Closed (run F13 unless named):
 
 * every bench run passes on the RTL with coverage (lines 99.4%, branches
   98.1%), in CI since the RTL freeze, and the power virus gives
-  `bench_mb_cycles` of 192; the same holds on the head's RTL (commit
-  fdd4c57, record F11 and F12);
+  `bench_mb_cycles` of 192;
 * the mutant check passes its bars (28 of 30 over all modules, 19 of 20 in
-  control logic, three survivors analysed as equivalent, record M1), on
-  F11's RTL and on the head's;
-* the synthesized netlist holds 89,137 logic cells and 23,596 registers,
-  under the sign-off ceiling of 93,000 (size check);
+  control logic, three survivors analysed as equivalent, record M1);
+* the synthesized netlist holds 90,005 logic cells, under the sign-off
+  ceiling of 93,000 (size check);
 * on the final netlist: structure, equivalence, crossings and the RTL match
   pass, and gate-level simulation passes all 24 runs, the memory BIST with
   and without injected SRAM faults included (gatesim);
-* routing: no short or spacing error, 0 router violations after the ECO;
-  antenna: no net over the ratio; DRC: 0 markers; LVS: clean (F10: 232
-  shorts, 168 antenna nets, 13 DRC markers, 1 LVS short);
-* static IR drop on the power virus: 0.917% on VDD (11.0 mV) and 1.060% on
-  VSS (12.7 mV) against 1.6%, with 18 um TopMetal1 straps at a 93.15 um
+* setup and hold in every mode (`func`, `shift`, `capture`) at the slow,
+  typical and fast corners on the extracted wires: setup +0.010 ns (slow,
+  `func`), hold +0.029 ns (fast), recovery and removal met (F11: setup
+  -0.962 ns, hold -0.013 ns in `func` and -0.086 ns in the test modes);
+* electrical: no slew, capacitance or fanout miss at any corner, and every
+  switching port meets a buffer (F11: 25 slew and 79 capacitance misses);
+* clocks: clock slew 87.7 ps at most against 150 ps (F11: 286.8 ps on 3
+  pins), and the port-skew items pass;
+* antenna: no net over the ratio; DRC: no marker;
+* static IR drop on the power virus: 0.928% on VDD (11.1 mV) and 1.018% on
+  VSS (12.2 mV) against 1.6%, with 18 um TopMetal1 straps at a 93.15 um
   pitch (F2: 2.13% with 5 um straps);
-* hold in `func` at the typical and fast corners after the routed ECO, and
-  every switching port meets a buffer;
-* the global route has no overflow, before and after the repair stage, and
-  the detailed route ends with no violation (F7: 83 overflows and 1,067
-  router violations);
+* every global route has no overflow (F7: 83 overflows);
 * the `func` SDC gives the scan ports the tester budget, and constrained
   and exceptions pass on their items;
 * every clock buffer drives at most eight pins;
 * the SRAMs of each back-to-back pair stand one row apart (design review
   L1);
 * placement, grid, macros, parasitics, corners, power, SDC and goals pass;
-  power on the power virus is 140.1 mW at the typical corner;
-* the clock tree gives 2.692 ns of insertion delay at most (limit 3.0 ns)
-  and 0.312 ns of skew at the port registers at most, and leads the macros
-  by 0.282 to 0.995 ns (the project's clock report on `6_final.odb` with
+  power on the power virus is 141.0 mW at the typical corner;
+* the clock tree gives 2.606 ns of insertion delay at most (limit 3.0 ns)
+  and 0.249 ns of skew at the port registers at most, and leads the macros
+  by 0.242 to 0.876 ns (the project's clock report on `6_final.odb` with
   the routed slow-corner SPEF);
 * the shift simulation of the final netlist passes through all 25 chains;
-  the floorplan check, the four-state simulation and the fetch-stage check
-  pass;
+  the floorplan check, the four-state simulation, the fetch-stage check
+  and the IR report pass;
 * `signoff run --early` on the placed database passes in CI.
 
-Open (run F11, in `signoff/pending`):
+Open (run F13, in `signoff/pending`):
 
-* slack: setup -0.962 ns at the slow corner (285 endpoints, TNS -58.4 ns).
-  The worst path runs from `u_pred.fetch_select_q` through five placement
-  buffers `sg13g2_buf_1` driving up to 308 fF, which the ECO's sizing left
-  at their smallest size (cause not found); 225 endpoints end at
-  `u_pred.column_q` (worst -0.522 ns), which commit fdd4c57 addresses.
-  Hold -0.013 ns in `func` at the slow corner (2 endpoints, an SRAM's output
-  register), and -0.086 ns in `shift` and `capture` at every corner at the
-  chain head of `scan_in[1]`, which commit aff0d43 addresses;
-* electrical: 25 slew and 79 capacitance misses at the slow corner (worst
-  459.1 fF against 300 fF), on routed nets whose Steiner estimates the
-  ECO's repair found within the limits; commit fdd4c57 gives that repair
-  margins;
-* clocks: 286.8 ps of clock slew against 150 ps at the typical corner on 3
-  of 23,596 clock pins; in F10 such a register hung on a level net of the
-  tree 650 um from its driver;
+* routing and LVS: one short, the net
+  `u_pred.u_iscan.g_buffer[0].g_entry[14].level_q[11]` to VDD on Metal4
+  at (493.4, 1334.3) um. The detailed route left 56 router violations
+  after its 12 iterations, all in one 100 um square of the logic band
+  (x 450 to 550 um, y 1,300 to 1,400 um) among the inverse-scan buffer's
+  nets, and the ECO's bounded router left 45 there; sign-off finds this
+  one short among them. F11's route had none. Neither a reroute of that
+  square nor a spread of its cells has been tried;
 * the kit's extra DRC rules and density are left out, as a release of this
   size leaves them out, and the stricter antenna deck was not run;
 * the clock tree builder clusters sinks across the macro columns (record
   F8); a root for each channel's sinks (run G10) took insertion delay to
   3.046 ns and was not adopted;
-* a full pass from an empty build takes about 2.9 hours: about 25 minutes
-  to the repair stage, 38 minutes of detailed route, 44 minutes of ECO with
-  its antenna rounds, 5 minutes to the views and about 35 minutes of
-  sign-off (F11, 4 threads a stage and 12 for the routers);
+* a full pass from an empty build takes about 4 hours: 40 minutes to the
+  end of the repair stage, 73 minutes of detailed route, 91 minutes of ECO
+  with its antenna rounds, 5 minutes to the views and about 40 minutes of
+  sign-off and the project's scripts (F13, 4 threads a stage and 12 for
+  the routers; F11 took 2.9 hours, with a router that converged);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
   on a database read from disk (tool fault, record F8). In one session with
   the first route (G12) it runs, but the nets it adds detour as much as a
@@ -130,15 +130,21 @@ Open (run F11, in `signoff/pending`):
 * logic of one unit in both channels of a macro column can only meet round
   the column: in F9 one smoother read net of 0.41 pF ran through the east
   lane; the placement does not see the macros as routing blockages;
-* the stages before the ECO still estimate wires with nominal capacitance at
-  both corners, about 0.8 ns optimistic on F4's worst path; a pass with
-  scaled estimates in every stage (F6) made the global route far worse, so
-  it was not adopted;
-* the repair stage does not repair hold after its second global route
-  (F11: -0.008 ns at the fast corner after it); the routed ECO does, in
-  `func` only. Both global routes keep the clock nets on Metal4 and Metal5
-  (commits 97f2b68 and 74ac779), since the routes had detoured them (F8:
-  hold -3.111 ns, F9: a launch clock 1.55 ns late);
+* every stage now estimates wires at the corners' capacitance (commit
+  49d7779); F6 had tried this alone and its global route was far worse,
+  while F13, with the tighter repair targets, kept both global routes free
+  of overflow;
+* the repair stage does not repair hold after its last global route (F13:
+  +0.007 ns at the fast corner after it, F11: -0.008 ns); the routed ECO
+  does, in `func` only. Every global route keeps the clock nets on Metal4
+  and Metal5 (commits 97f2b68 and 74ac779), since the routes had detoured
+  them (F8: hold -3.111 ns, F9: a launch clock 1.55 ns late);
+* the ECO gives a resized cell its old size back when legalization moves
+  it over 50 um; on F12's route this undid the fix of what was probably
+  the worst path's driver (record F13);
+* a second ECO round on the first one's extraction was written (commit
+  37b6d54) and taken out again before it ran (commit 0e53d4e), because
+  each of F13's bounded ECO router runs took 16 to 36 minutes;
 * the design is 2.9 times the planned 31,000 cells (3.2 times the planned
   0.70 mm2 of cells at placement, 2.25 mm2 in F10), so the core is 3,260 x
   1,630 um instead of the planned 2,460 x 1,230 um, and the logic also
@@ -153,33 +159,33 @@ Figures come from the runs and commits named in each row; the run records in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`); 192 on the head's RTL too | bench `power_virus`, F11 sign-off, 3e19974; fdd4c57 |
-| Bench runs | all pass | 16 of 16 items (bench check) | F11 sign-off, 3e19974; fdd4c57 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | F11 sign-off, 3e19974; fdd4c57 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | F11 sign-off, 3e19974; fdd4c57 |
-| Cells | about 31,000 planned; sign-off ceiling 93,000 | 89,137 logic cells in the ORFS netlist | size check, 3e19974 |
-| Outline | 2:1, 54% at the floorplan | 3,260.16 x 1,630.08 um, 54.0% | F11, 369be38 |
-| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | +0.074 ns | F11, 369be38 |
-| Density after placement | band and corridor about 55 to 60% | band 57.9%, corridor 58.8%, channels 50.3 to 56.6% | F11, 369be38 |
-| Clock insertion delay | at most 3.0 ns | 2.692 ns max, 2.330 ns mean, on the routed slow-corner SPEF | F11, clock report on `6_final.odb` |
-| Port-register skew | at most 0.5 ns | 0.312 ns (fetch bus), on the routed slow-corner SPEF | F11, clock report on `6_final.odb` |
-| Setup and hold after the tree | met | setup +0.008 ns, hold +0.026 ns (fast) | F11, 369be38 |
-| Global route overflow | none, timing kept | 0 overflows at both global routes; setup -0.212 ns (TNS -17.0) and hold -0.008 ns (fast) after the repair stage (F7: 83 overflows, setup -1.807 ns) | F11, 369be38 |
-| Detailed route | no violation | 0 router violations in the detailed route and after the ECO; sign-off's routing check passes | F11, 369be38 |
-| Routed timing, every mode and corner | slack not negative | setup -0.962 ns (slow, `func`, TNS -58.4; -1.140 ns before the ECO), recovery met, hold -0.013 ns in `func` (slow), -0.086 ns in `shift` and `capture` | F11 sign-off |
-| Electrical and clock slew | Liberty and SDC limits | 25 slew, 79 capacitance misses (slow), every port buffered; clock slew 286.8 ps on 3 pins | F11 sign-off |
-| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna net over the ratio | F11 sign-off |
-| Logic checks on the final netlist | pass | structure, equiv, rtl, crossings, gatesim (24 of 24, BIST included) pass | F11 sign-off |
-| Power on the power virus | measured | 140.1 mW (typical corner) | F11 sign-off |
-| Static IR drop | at most 1.6% at power-virus power | VDD 0.917% (11.0 mV at x 372, y 571 um), VSS 1.060% (12.7 mV at the west edge, x 1, y 1,172 um) | F11 sign-off and `scripts/ir_report.py` |
-| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 981 flops at most, shift simulation of the final netlist passes | F11, 369be38 |
-| Four-state simulation | no control output unknown after reset | passes | F11 (`make signoff`), 369be38 |
-| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F11 (`make signoff`), 369be38 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, antenna, drc and lvs pass but kept pending rows that matched nothing (removed since); slack, clocks and electrical open | F11, `make signoff` at commit 369be38 (RTL of 3e19974) |
+| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, F13 sign-off, fdd4c57 |
+| Bench runs | all pass | 16 of 16 items (bench check) | F13 sign-off, fdd4c57 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | F13 sign-off, fdd4c57 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | F13 sign-off, fdd4c57 |
+| Cells | about 31,000 planned; sign-off ceiling 93,000 | 90,005 logic cells in the ORFS netlist | F13 size check, fdd4c57 |
+| Outline | 2:1, 54% at the floorplan | 3,260.16 x 1,630.08 um, 54.0% | F13, 0e53d4e |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.121 ns, TNS -0.7 ns, wires at the slow corner's capacitance (F11: +0.074 ns at nominal) | F13, 0e53d4e |
+| Density after placement | band and corridor about 55 to 60% | band 58.4%, corridor 59.0%, channels 51.5 to 57.6%, utilization 62.3% | F13, 0e53d4e |
+| Clock insertion delay | at most 3.0 ns | 2.606 ns max, 2.268 ns mean, on the routed slow-corner SPEF | F13, clock report on `6_final.odb` |
+| Port-register skew | at most 0.5 ns | 0.249 ns (coefficient link), on the routed slow-corner SPEF | F13, clock report on `6_final.odb` |
+| Setup and hold after the tree | met | setup 0.000 ns, hold +0.030 ns (fast) | F13, 0e53d4e |
+| Global route overflow | none, timing kept | 0 overflows at all three global routes; setup -0.141 ns (TNS -0.6) and hold +0.007 ns (fast) after the repair stage (F11: -0.212 ns, TNS -17.0; F7: 83 overflows, setup -1.807 ns) | F13, 0e53d4e |
+| Detailed route | no violation | F13: 56 router violations after the detailed route, 45 after the ECO (39 shorts and 6 spacing errors on Metal2, all in one 100 um square of the band at x 450 to 550 um, y 1,300 to 1,400 um), of which sign-off's routing check finds 1 short; F11: 0 in both and sign-off's routing check passes | F13, 0e53d4e; F11, 369be38 |
+| Routed timing, every mode and corner | slack not negative | met: setup +0.010 ns (slow, `func`; -0.314 ns before the ECO), recovery met, hold +0.029 ns (fast) in every mode (F11: setup -0.962 ns) | F13 sign-off |
+| Electrical and clock slew | Liberty and SDC limits | met: no slew, capacitance or fanout miss, every port buffered; clock slew 87.7 ps at most (F11: 25 slew and 79 capacitance misses, 286.8 ps) | F13 sign-off |
+| DRC, LVS, antenna | clean | 0 DRC markers, no antenna net over the ratio; LVS: 1 short (the routing short above); F11: all clean | F13 sign-off; F11 sign-off |
+| Logic checks on the final netlist | pass | structure, equiv, rtl, crossings, gatesim (24 of 24, BIST included) pass | F13 sign-off |
+| Power on the power virus | measured | 141.0 mW (typical corner) | F13 sign-off |
+| Static IR drop | at most 1.6% at power-virus power | VDD 0.928% (11.1 mV at x 0.2, y 1,312 um), VSS 1.018% (12.2 mV at x 2.2, y 1,315 um) | F13 sign-off and `scripts/ir_report.py` |
+| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 982 flops at most, shift simulation of the final netlist passes | F13, 0e53d4e |
+| Four-state simulation | no control output unknown after reset | passes | F13 (`make signoff`), 0e53d4e |
+| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F13 (`make signoff`), 0e53d4e |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing and lvs fail on one short; slack, clocks and electrical pass but kept pending rows that matched nothing (removed since) | F13, `make signoff` at commit 0e53d4e (RTL of fdd4c57) |
 
-`runs/signoff.csv` holds the F11 sign-off figures, written by `signoff run
+`runs/signoff.csv` holds the F13 sign-off figures, written by `signoff run
 --record` through `make signoff SIGNOFF_FLAGS=--record`. The commits after
-369be38 have not been through sign-off.
+0e53d4e change only records and `signoff/pending`.
 
 ## Using the repository
 
@@ -195,7 +201,7 @@ Figures come from the runs and commits named in each row; the run records in
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
 | `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port and a delay cell at each chain head, and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
-| `make groute grepair droute eco fill final` | global route with the congestion by region, timing repair on the global route's parasitics and a second global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, repair with the other cells locked and a resized cell that legalization moves more than 10 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f11_route.png` is F11's) |
+| `make groute grepair droute eco fill final` | global route with the congestion by region, two rounds of timing repair on the global route's parasitics, each followed by a full global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, sizing of the failing paths' slow drivers timed on the extracted wires, repair with the other cells locked and a resized cell that legalization moves more than 50 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f13_route.png` is F13's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
