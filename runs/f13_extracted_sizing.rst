@@ -171,11 +171,13 @@ capacitance miss on its own extraction, for the first time in these runs
 (F11: -0.962 ns, hold -0.013 ns at the slow corner, 25 slew and 79
 capacitance misses). The router did not converge: the detailed route left
 56 violations after its 12 iterations, and the ECO's 45 (39 shorts and 6
-spacing errors, ``eco_drc.rpt``) all lie on Metal2 in one 100 um square
-of the band at x 450 to 550 um, y 1,300 to 1,400 um, among the nets of the
-inverse-scan buffer (``u_pred.u_iscan.g_buffer``), the darkest area of
-the routed picture ``f13_route.png``. The cells there were not spread and
-the square was not routed again; that is the next work.
+spacing errors, ``eco_drc.rpt``) all lie on Metal2 in the band's west, 43
+of them at x 450 to 550 um, y 1,300 to 1,400 um and 2 at x 600 to 650
+um, y 1,450 to 1,500 um (the detailed route's 56: 55 at x 400 to 600 um,
+y 1,300 to 1,400 um). The named nets among them belong to the inverse-scan
+buffer (``u_pred.u_iscan.g_buffer``); the area is the darkest of the
+routed picture ``f13_route.png``. The cells there were not spread and
+the area was not routed again; that is the next work.
 
 Sign-off
 --------
@@ -199,7 +201,7 @@ Routing and LVS fail on one short::
    fail shorts: 1 shorts: VDD to u_pred.u_iscan.g_buffer[0].g_entry[14].level_q[11] on Metal4 at 493.440 1334.340 um
    fail shorts: 1 shorts: VDD [FILLER_163_2179/VDD (1047.84, 618.03)] with u_pred.u_iscan.g_buffer[0].g_entry[14].level_q[11] [_239883_/A2 (487.20, 1362.69)]
 
-It lies in the square where the router's markers stayed. Those two rows
+It lies in the area where the router's markers stayed. Those two rows
 now stand in ``signoff/pending``.
 
 .. list-table::
@@ -242,7 +244,7 @@ four-state simulation, the fetch-stage check and the IR report (VDD
 11.142 mV at x 0.24, y 1,311.66 um; VSS 12.213 mV at x 2.16, y 1,315.44
 um, against 19.20 mV).
 
-Next: clear the square at x 450 to 550 um, y 1,300 to 1,400 um, by
+Next: clear the area at x 400 to 700 um, y 1,300 to 1,500 um, by
 spreading the inverse-scan buffer's cells there or routing it again in an
 ECO step, then run sign-off again.
 

@@ -299,7 +299,7 @@ Clock-tree and scan runs on the placed database of P3:
      - F11 and F12: a clean routed ECO, and the predictor's first-column write; F13: repair under the kit's limits, and sizing on the extracted wires
    * - F13
      - fdd4c57
-     - every stage after synthesis in a new build folder, flow 0e53d4e: placed setup -0.121 ns (slow-corner wires); 0 overflows at all global routes; detailed route 56 violations, 146 antenna nets (73 minutes); routed ECO 45 router violations (39 shorts, 6 spacing, in one 100 um square of the band), 0 antenna nets; full sign-off: slack, clocks, electrical, antenna and drc (0) pass, routing and lvs fail on 1 short to VDD
+     - every stage after synthesis in a new build folder, flow 0e53d4e: placed setup -0.121 ns (slow-corner wires); 0 overflows at all global routes; detailed route 56 violations, 146 antenna nets (73 minutes); routed ECO 45 router violations (39 shorts, 6 spacing, all within x 400 to 700 um, y 1,300 to 1,500 um of the band), 0 antenna nets; full sign-off: slack, clocks, electrical, antenna and drc (0) pass, routing and lvs fail on 1 short to VDD
      - 0.000 after the tree; -1.159 at global route; -0.141 after ``grepair`` (TNS -0.6); -0.314 routed (TNS -0.3); +0.010 after the ECO (TNS 0)
      - +0.030 after the tree; +0.007 fast, +0.033 slow after ``grepair``; -0.110 routed; +0.029 fast, +0.034 slow after the ECO
      - not measured

@@ -19,8 +19,8 @@ The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 Routed layout of run F13, drawn from its GDS (Metal2 blue, Metal3 green,
 Metal4 orange, Metal5 purple, TopMetal1 grey, the 18 um straps): the logic
 band along the north edge, the two macro columns in the south with logic
-in their 200 um channels, and the centre corridor. The darkest area, in
-the band's west, is the inverse-scan buffer. The placement picture is
+in their 200 um channels, and the centre corridor. The darkest area is in
+the band's west. The placement picture is
 `runs/f13_place.png`.
 
 ## Status
@@ -45,8 +45,8 @@ slow corner in `func`, hold +0.029 ns at the fast corner, with no slew,
 capacitance or clock-slew miss. Its verdict is SIGNOFF FAIL on one
 routing short: the net `u_pred.u_iscan.g_buffer[0].g_entry[14].level_q[11]`
 touches VDD on Metal4 at (493.4, 1334.3) um, which routing and LVS both
-report. It lies in the one 100 um square of the logic band where the
-detailed route and the ECO's bounded router left their markers. The
+report. It lies in the area of the logic band where the detailed route
+and the ECO's bounded router left their markers. The
 slack, clocks and electrical checks failed only on their pending rows,
 which no longer matched anything and have been removed; routing and LVS
 now stand in `signoff/pending` with that short. The design is not signed
@@ -107,11 +107,11 @@ Open (run F13, in `signoff/pending`):
 * routing and LVS: one short, the net
   `u_pred.u_iscan.g_buffer[0].g_entry[14].level_q[11]` to VDD on Metal4
   at (493.4, 1334.3) um. The detailed route left 56 router violations
-  after its 12 iterations, all in one 100 um square of the logic band
-  (x 450 to 550 um, y 1,300 to 1,400 um) among the inverse-scan buffer's
-  nets, and the ECO's bounded router left 45 there; sign-off finds this
-  one short among them. F11's route had none. Neither a reroute of that
-  square nor a spread of its cells has been tried;
+  after its 12 iterations and the ECO's bounded router 45, all within
+  x 400 to 700 um, y 1,300 to 1,500 um of the logic band, where the
+  named nets belong to the inverse-scan buffer; sign-off finds this one
+  short among them. F11's route had none. Neither a reroute of that
+  area nor a spread of its cells has been tried;
 * the kit's extra DRC rules and density are left out, as a release of this
   size leaves them out, and the stricter antenna deck was not run;
 * the clock tree builder clusters sinks across the macro columns (record
@@ -171,7 +171,7 @@ Figures come from the runs and commits named in each row; the run records in
 | Port-register skew | at most 0.5 ns | 0.249 ns (coefficient link), on the routed slow-corner SPEF | F13, clock report on `6_final.odb` |
 | Setup and hold after the tree | met | setup 0.000 ns, hold +0.030 ns (fast) | F13, 0e53d4e |
 | Global route overflow | none, timing kept | 0 overflows at all three global routes; setup -0.141 ns (TNS -0.6) and hold +0.007 ns (fast) after the repair stage (F11: -0.212 ns, TNS -17.0; F7: 83 overflows, setup -1.807 ns) | F13, 0e53d4e |
-| Detailed route | no violation | F13: 56 router violations after the detailed route, 45 after the ECO (39 shorts and 6 spacing errors on Metal2, all in one 100 um square of the band at x 450 to 550 um, y 1,300 to 1,400 um), of which sign-off's routing check finds 1 short; F11: 0 in both and sign-off's routing check passes | F13, 0e53d4e; F11, 369be38 |
+| Detailed route | no violation | F13: 56 router violations after the detailed route, 45 after the ECO (39 shorts and 6 spacing errors on Metal2, all within x 400 to 700 um, y 1,300 to 1,500 um of the band), of which sign-off's routing check finds 1 short; F11: 0 in both and sign-off's routing check passes | F13, 0e53d4e; F11, 369be38 |
 | Routed timing, every mode and corner | slack not negative | met: setup +0.010 ns (slow, `func`; -0.314 ns before the ECO), recovery met, hold +0.029 ns (fast) in every mode (F11: setup -0.962 ns) | F13 sign-off |
 | Electrical and clock slew | Liberty and SDC limits | met: no slew, capacitance or fanout miss, every port buffered; clock slew 87.7 ps at most (F11: 25 slew and 79 capacitance misses, 286.8 ps) | F13 sign-off |
 | DRC, LVS, antenna | clean | 0 DRC markers, no antenna net over the ratio; LVS: 1 short (the routing short above); F11: all clean | F13 sign-off; F11 sign-off |
