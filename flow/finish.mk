@@ -1,6 +1,6 @@
 # IREC routing, fill, final layout and hand-off views
 
-.PHONY: droute eco fill final views
+.PHONY: droute eco reroute fill final views
 
 # Antenna repair and detailed route
 droute: grepair
@@ -16,10 +16,17 @@ eco: droute
 	  "FLOW_STEP=extract $(FLOW_OPENROAD) $(IREC_ROOT)/flow/eco.tcl && \
 	   FLOW_STEP=repair $(FLOW_OPENROAD) $(IREC_ROOT)/flow/eco.tcl"
 
+# Reroute of the nets around the router's last markers
+reroute: eco
+	$(FLOW_STAGE) reroute $(FLOW_BUILD)/5_reroute.odb \
+	  "$(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/eco_drc.rpt $(IREC_ROOT)/flow/reroute.tcl \
+	   $(IREC_ROOT)/flow/extraction.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/reroute.tcl"
+
 # Fill cells in the routed rows
-fill: eco
+fill: reroute
 	$(FLOW_STAGE) fill $(FLOW_BUILD)/5_fill.odb \
-	  "$(FLOW_BUILD)/5_eco.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_BUILD)/5_reroute.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
 	  "FLOW_STEP=fill $(FLOW_OPENROAD) $(IREC_ROOT)/flow/final.tcl"
 
 # Final database, DEF and netlist, then the merged GDS and its picture
