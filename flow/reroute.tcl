@@ -235,9 +235,12 @@ proc wire_box {wire} {
 # Route the detoured nets again inside their pins' box
 # A pin beside a supply via stack can leave the global route no capacity in
 # its gcell, and on F13's ECO a two-pin net of 34 um came out 600 um long,
-# over the slew limit. Such a net loses its wires and gets guides on every
-# routing layer over its pins' box and a margin, so the router stays local.
-set detour_limit [expr {round(50.0 * $dbu)}]
+# over the slew limit. A net whose wire spans over five times its pins' half
+# perimeter loses its wires and gets guides on every routing layer over its
+# pins' box and a margin, so the router stays local. That was one net on
+# F13's ECO. With every net 50 um outside its pins' box taken (47 nets), the
+# router was stuck at 324 markers after iteration 3.
+set detour_ratio 5.0
 set guide_margin [expr {round(10.0 * $dbu)}]
 set guide_layers {}
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -249,8 +252,7 @@ foreach net $cleared {
   if {$wire eq "NULL"} continue
   lassign [pin_box $net] x1 y1 x2 y2
   lassign [wire_box $wire] a1 b1 a2 b2
-  if {$a1 < $x1 - $detour_limit || $b1 < $y1 - $detour_limit ||
-      $a2 > $x2 + $detour_limit || $b2 > $y2 + $detour_limit} {
+  if {($a2 - $a1) + ($b2 - $b1) > $detour_ratio * (($x2 - $x1) + ($y2 - $y1))} {
     lappend detoured $net
     progress [format "detour: %s, pins within %.1f x %.1f um, wire within %.1f x %.1f um" [$net getName] \
       [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] \

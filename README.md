@@ -201,7 +201,7 @@ Figures come from the runs and commits named in each row; the run records in
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
 | `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port and a delay cell at each chain head, and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
-| `make groute grepair droute eco reroute fill final` | global route with the congestion by region, two rounds of timing repair on the global route's parasitics, each followed by a full global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, sizing of the failing paths' slow drivers timed on the extracted wires, repair with the other cells locked and a resized cell that legalization moves more than 50 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), the reroute of every signal net within 1 um of a marker that the ECO's router left (`flow/reroute.tcl`: a global route of those nets over the wires kept, with no capacity held back, the router bounded to iteration 10, a second route of any such net that strays over 50 um beyond its pins inside guides over its pins' box, up to two antenna rounds, then extraction and the misses at each corner), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f13_route.png` is F13's) |
+| `make groute grepair droute eco reroute fill final` | global route with the congestion by region, two rounds of timing repair on the global route's parasitics, each followed by a full global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, sizing of the failing paths' slow drivers timed on the extracted wires, repair with the other cells locked and a resized cell that legalization moves more than 50 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), the reroute of every signal net within 1 um of a marker that the ECO's router left (`flow/reroute.tcl`: a global route of those nets over the wires kept, with no capacity held back, the router bounded to iteration 10, a second route of any such net whose wire spans over five times its pins' half perimeter, inside guides over its pins' box, up to two antenna rounds, then extraction and the misses at each corner), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f13_route.png` is F13's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
