@@ -304,6 +304,13 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.030 after the tree; +0.007 fast, +0.033 slow after ``grepair``; -0.110 routed; +0.029 fast, +0.034 slow after the ECO
      - not measured
      - F13: repair under the kit's limits, and sizing on the extracted wires
+   * - F14
+     - fdd4c57
+     - F13's stages to the ECO, kept; reroute stage of commit 2c5894c on the ECO's 45 markers (135 nets cleared, 1 detoured net routed again): 0 router violations, 0 antenna nets; full sign-off: 28 checks pass, routing and lvs included, electrical fails on 1 pin at 311 fF (limit 300)
+     - +0.013 after the reroute
+     - +0.029 fast, +0.034 slow after the reroute
+     - 2.606 on the routed slow SPEF
+     - F14: a reroute of the ECO's last markers
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

@@ -2,7 +2,7 @@ name,figure,value
 irec,bench_dc_mb_cycles,96
 irec,bench_mb_cycles,192
 irec,bench_narrow_mb_cycles,96
-irec,cell_area_um2,2.68207e+06
+irec,cell_area_um2,2.68215e+06
 irec,core_area_um2,5.31921e+06
 irec,die_area_um2,5.32998e+06
 irec,excepted_endpoints,244
@@ -10,8 +10,8 @@ irec,exceptions,22
 irec,hold_slack_ns,0.029213
 irec,max_delays_ns,7.5
 irec,period_ns,7.518
-irec,power_mw,140.982
-irec,setup_slack_ns,0.009935
+irec,power_mw,141.056
+irec,setup_slack_ns,0.01338
 irec,synth_cells,183018
 irec,timed_endpoints,153990
-irec,wire_length_um,9.74843e+06
+irec,wire_length_um,9.76692e+06
