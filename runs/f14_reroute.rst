@@ -179,13 +179,14 @@ check, the four-state simulation, the fetch-stage check and the IR report
 The stricter antenna deck
 -------------------------
 
-sign-off's antenna check reads the kit's deck. The stricter copy of it,
-which does not count a diode that only a higher metal joins, was run on
-F13's GDS with KLayout (33 minutes). It flags two gates, each at a
-cumulative Metal1-to-Metal3 ratio of 200.2 against 200 (at x 2,212.5 um,
-y 1,342.6 um and x 1,419.9 um, y 614.7 um), each reported again on every
-layer above (20 entries). A ratio this close to the limit is taken as
-standing; no diode was added for them.
+Sign-off's antenna check reads the kit's deck. The stricter copy of it,
+which does not count a diode that only a higher metal joins, was run with
+KLayout on F13's GDS (33 minutes) and on F14's (31 minutes). Both flag
+the same two nets, at x 2,212.5 um, y 1,342.6 um and x 1,419.9 um, y
+614.7 um, with cumulative Metal1-to-Metal3 ratios of 200.2 to 200.9
+against 200, each reported again on every layer above (20 entries). A
+ratio this close to the limit is taken as standing; no diode was added
+for them.
 
 Not done
 --------
@@ -194,5 +195,3 @@ Not done
   outputs near their pins' box, or a sizing of the driver after the
   reroute, is the next work.
 * F14's stages before the reroute were not run again; they are F13's.
-* The strict antenna deck was not run on F14's GDS to the end of this
-  record.

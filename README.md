@@ -122,7 +122,10 @@ Open (run F14, in `signoff/pending`):
   router's own marker count and sign-off's routing check stand as the
   check of that route;
 * the kit's extra DRC rules and density are left out, as a release of this
-  size leaves them out, and the stricter antenna deck was not run;
+  size leaves them out. The stricter antenna deck, which ignores diodes
+  joined only through higher metal, flags two nets at cumulative ratios
+  of 200.2 to 200.9 against 200 on F13's and F14's GDS (record F14); they
+  were left as they are;
 * the clock tree builder clusters sinks across the macro columns (record
   F8); a root for each channel's sinks (run G10) took insertion delay to
   3.046 ns and was not adopted;
