@@ -129,11 +129,12 @@ Open (run F14, in `signoff/pending`):
 * the clock tree builder clusters sinks across the macro columns (record
   F8); a root for each channel's sinks (run G10) took insertion delay to
   3.046 ns and was not adopted;
-* a full pass from an empty build takes about 4 hours: 40 minutes to the
-  end of the repair stage, 73 minutes of detailed route, 91 minutes of ECO
-  with its antenna rounds, 5 minutes to the views and about 40 minutes of
-  sign-off and the project's scripts (F13, 4 threads a stage and 12 for
-  the routers; F11 took 2.9 hours, with a router that converged);
+* a full pass from an empty build takes about 4.5 hours: 40 minutes to
+  the end of the repair stage, 73 minutes of detailed route, 91 minutes of
+  ECO with its antenna rounds (F13), 39 minutes of reroute and 6 minutes
+  to the views (F14), and about 35 minutes of sign-off and the project's
+  scripts (4 threads a stage and 12 for the routers; F11 took 2.9 hours,
+  with a router that converged);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
   on a database read from disk (tool fault, record F8). In one session with
   the first route (G12) it runs, but the nets it adds detour as much as a
