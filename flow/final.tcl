@@ -8,7 +8,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Fill the routed rows
 # Only the plain fill cells are used, since the decap cells break rule M1.b.
 if {$step eq "fill"} {
-  load_stage 5_reroute.odb
+  load_stage 5_detour.odb
   filler_placement $fill_cells
   check_placement -verbose
 

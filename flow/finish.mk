@@ -1,6 +1,6 @@
 # IREC routing, fill, final layout and hand-off views
 
-.PHONY: droute eco reroute fill final views
+.PHONY: droute eco reroute detour fill final views
 
 # Antenna repair and detailed route
 droute: grepair
@@ -23,10 +23,18 @@ reroute: eco
 	   $(IREC_ROOT)/flow/extraction.tcl $(FLOW_SHARED)" \
 	  "$(FLOW_OPENROAD) $(IREC_ROOT)/flow/reroute.tcl"
 
+# Second route of the nets that the reroute lengthened
+detour: reroute
+	$(FLOW_STAGE) detour $(FLOW_BUILD)/5_detour.odb \
+	  "$(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_reroute.odb $(IREC_ROOT)/flow/detour.tcl \
+	   $(IREC_ROOT)/flow/extraction.tcl $(FLOW_SHARED)" \
+	  "FLOW_STEP=lengths $(FLOW_OPENROAD) $(IREC_ROOT)/flow/detour.tcl && \
+	   FLOW_STEP=route $(FLOW_OPENROAD) $(IREC_ROOT)/flow/detour.tcl"
+
 # Fill cells in the routed rows
-fill: reroute
+fill: detour
 	$(FLOW_STAGE) fill $(FLOW_BUILD)/5_fill.odb \
-	  "$(FLOW_BUILD)/5_reroute.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
+	  "$(FLOW_BUILD)/5_detour.odb $(IREC_ROOT)/flow/final.tcl $(FLOW_SHARED)" \
 	  "FLOW_STEP=fill $(FLOW_OPENROAD) $(IREC_ROOT)/flow/final.tcl"
 
 # Final database, DEF and netlist, then the merged GDS and its picture
