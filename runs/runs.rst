@@ -311,6 +311,13 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.029 fast, +0.034 slow after the reroute
      - 2.606 on the routed slow SPEF
      - F14: a reroute of the ECO's last markers
+   * - F15
+     - fdd4c57
+     - F13's stages to the ECO and F14's reroute, kept; detour stage of commit d38bee1 (21 nets over twice their ECO length routed again inside their ECO wire's box): 0 router violations, 0 antenna nets; full sign-off: SIGNOFF PASS, 29 checks pass, worst capacitance 285.5 fF (limit 300)
+     - +0.013 after the detour
+     - +0.029 fast, +0.034 slow after the detour
+     - 2.606 on the routed slow SPEF
+     - F15: a second route of the nets that the reroute lengthened
 
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first

@@ -10,8 +10,8 @@ irec,exceptions,22
 irec,hold_slack_ns,0.029213
 irec,max_delays_ns,7.5
 irec,period_ns,7.518
-irec,power_mw,141.056
+irec,power_mw,141.031
 irec,setup_slack_ns,0.01338
 irec,synth_cells,183018
 irec,timed_endpoints,153990
-irec,wire_length_um,9.76692e+06
+irec,wire_length_um,9.75542e+06
