@@ -97,7 +97,9 @@ Closed (run F15 unless named):
 * placement, grid, macros, parasitics, corners, power, SDC and goals pass;
   power on the power virus is 141.0 mW at the typical corner;
 * the clock tree gives 2.606 ns of insertion delay at most (limit 3.0 ns)
-  and 0.249 ns of skew at the port registers at most, and leads the macros
+  and 0.250 ns of skew at the port registers of one interface at most
+  (sign-off's port-skew item, over all 639 port registers of `clk_core`,
+  reads 0.262 ns against 0.5 ns), and leads the macros
   by 0.242 to 0.876 ns (the project's clock report on `6_final.odb` with
   the routed slow-corner SPEF);
 * the shift simulation of the final netlist passes through all 25 chains;
@@ -114,6 +116,9 @@ Open (nothing stands in `signoff/pending`; these are listed weaknesses):
   limit). The detour stage routes those nets again inside their ECO
   wire's box (record F15), so it repairs the global route's result and
   not its cause. The worst capacitance is 285.5 fF against 300 fF;
+* F15's SIGNOFF PASS rests on stages that `make signoff` kept because
+  their inputs' content had not changed: synthesis to the ECO from F13 and
+  the reroute from F14. No run from an empty build has given it;
 * the reroute stage takes the congestion flag off the guides after
   antenna repair, since the router refuses flagged guides (DRT-0352); the
   router's own marker count and sign-off's routing check stand as the
