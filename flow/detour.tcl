@@ -1,13 +1,14 @@
-# IREC second route of the nets that the reroute lengthened
+# IREC second route of the reroute's detours and markers
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set step $::env(FLOW_STEP)
-if {$step ni {lengths route}} {
+if {$step ni {lengths misses route}} {
   error "detour: unknown FLOW_STEP $step"
 }
 set started [clock seconds]
 set lengths_report $build_dir/reports/eco_wire_lengths.rpt
+set misses_report $build_dir/reports/detour_drv_before.rpt
 
 proc progress {message} {
   global started
@@ -40,6 +41,19 @@ proc wire_extent {wire} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# Find the box of a net's pins in database units
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 # Write every signal net's wire length and box on the ECO's database
 if {$step eq "lengths"} {
   read_db $build_dir/5_eco.odb
@@ -54,6 +68,19 @@ if {$step eq "lengths"} {
   }
   close $channel
   progress "wrote the wires of $count nets to $lengths_report"
+  exit
+}
+
+# Write the reroute's slew and capacitance misses on its extracted wires
+# The extraction rewrites every wire of the block in its own order, which
+# the detailed router then refuses (DRT-1010), so it runs in a session of
+# its own.
+if {$step eq "misses"} {
+  load_stage 5_reroute.odb
+  source $flow_dir/extraction.tcl
+  extract_routes $build_dir/5_reroute
+  report_check_types -max_slew -max_capacitance -violators > $misses_report
+  progress "wrote the reroute's slew and capacitance misses to $misses_report"
   exit
 }
 
@@ -102,9 +129,105 @@ foreach net [$block getNets] {
   }
 }
 
-# Give each picked net guides over its ECO wire's box
+# Pick the nets that miss the slew or capacitance limit round a detour
+# On F16 the detailed route took one NAND3 output, whose pins' box has a
+# half perimeter of 297 um, over 1,246 um, which gave a slew of 3.33 ns
+# against 2.51 ns. The ECO's repair judges nets on Steiner trees and missed
+# it, and the kit has no stronger NAND3. A net with such a miss on the
+# extracted wires, whose wire is over twice its pins' half perimeter and over
+# 100 um longer, is routed again inside its pins' box.
+set missing_pins [dict create]
+foreach line [split [read [set channel [open $misses_report]]][close $channel] \n] {
+  if {[string match {*(VIOLATED)*} $line]} {
+    if {![regexp {^\s*(\S+)\s} $line match pin]} {
+      error "detour: unparsed line of $misses_report: $line"
+    }
+    dict set missing_pins $pin 1
+  }
+}
+progress "read [dict size $missing_pins] pins over the slew or capacitance limit"
+set picked [dict create]
+foreach entry $detoured {
+  dict set picked [[lindex $entry 0] getName] 1
+}
+set boxed 0
+if {[dict size $missing_pins]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $picked [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set missing 0
+    foreach iterm [$net getITerms] {
+      set pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      if {[dict exists $missing_pins $pin]} {
+        set missing 1
+      }
+    }
+    if {!$missing} continue
+    lassign [pin_box $net] x1 y1 x2 y2
+    set span [expr {($x2 - $x1) + ($y2 - $y1)}]
+    set length [lindex [wire_extent $wire] 0]
+    if {$length > $length_ratio * $span && $length - $span > $length_margin} {
+      lappend detoured [list $net $x1 $y1 $x2 $y2]
+      incr boxed
+      progress [format "missing round a detour: %s, %.1f um of wire over pins %.1f um apart" \
+        [$net getName] [expr {$length / double($dbu)}] [expr {$span / double($dbu)}]]
+    }
+  }
+}
+progress "picked $boxed nets with a miss round a detour"
+
+# Pick the signal nets of the markers that the reroute left
+# On F16 the reroute left one short to VSS on Metal4 between the two pins of
+# a 9 um net on either side of a rail, right under the bar of stacked vias
+# from that rail to a TopMetal1 strap. Its guides kept it over the bar. Each
+# such net is routed again inside its pins' box widened by 10 um, which with
+# the guides' own margin reaches 20 um past the pins and beyond the bar.
+set marker_margin [expr {round(10.0 * $dbu)}]
+set marker_nets 0
+set reroute_violations ""
+foreach line [split [read [set channel [open $build_dir/reports/reroute_summary.rpt]]][close $channel] \n] {
+  regexp {^router_violations (\d+)$} $line match reroute_violations
+  if {$line eq "markers_before 0"} {
+    set reroute_violations 0
+  }
+}
+if {$reroute_violations eq ""} {
+  error "detour: no router_violations line in reroute_summary.rpt"
+}
+if {$reroute_violations > 0} {
+  set text [read [set channel [open $build_dir/reports/reroute_drc.rpt]]][close $channel]
+  set marker_names [dict create]
+  set markers 0
+  foreach sources [regexp -all -inline -line {srcs:.*$} $text] {
+    incr markers
+    foreach source [lrange [split [string trim $sources]] 1 end] {
+      if {[string match net:* $source]} {
+        dict set marker_names [string range $source 4 end] 1
+      }
+    }
+  }
+  if {$markers != $reroute_violations} {
+    error "detour: reroute_drc.rpt holds $markers markers, reroute_summary.rpt $reroute_violations"
+  }
+  foreach entry $detoured {
+    dict set picked [[lindex $entry 0] getName] 1
+  }
+  dict for {name unused} $marker_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $picked $name]} continue
+    lassign [pin_box $net] x1 y1 x2 y2
+    lappend detoured [list $net [expr {$x1 - $marker_margin}] [expr {$y1 - $marker_margin}] \
+      [expr {$x2 + $marker_margin}] [expr {$y2 + $marker_margin}]]
+    incr marker_nets
+    progress "left at a marker of the reroute: $name"
+  }
+}
+progress "picked $marker_nets nets at the reroute's markers"
+
+# Give each picked net guides over its box
 # Guides on every routing layer over the box and a margin leave the router
-# the tracks that the ECO's route used.
+# the tracks that the ECO's route used, or those beside the pins.
 set guide_margin [expr {round(10.0 * $dbu)}]
 set guide_layers {}
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -137,7 +260,7 @@ global_connect
 set violations [expr {[llength $detoured] ? [detailed_route_num_drvs] : 0}]
 set antenna_nets [check_antennas -report_file $build_dir/reports/detour_antennas.rpt]
 set channel [open $build_dir/reports/detour_summary.rpt w]
-puts $channel "lengthened_nets [llength $detoured]\nrouter_violations $violations\nantenna_nets $antenna_nets"
+puts $channel "lengthened_nets [expr {[llength $detoured] - $boxed - $marker_nets}]\nboxed_nets $boxed\nmarker_nets $marker_nets\nrouter_violations $violations\nantenna_nets $antenna_nets"
 close $channel
 progress "$violations router violations, $antenna_nets antenna nets"
 

@@ -29,6 +29,7 @@ detour: reroute
 	  "$(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_reroute.odb $(IREC_ROOT)/flow/detour.tcl \
 	   $(IREC_ROOT)/flow/extraction.tcl $(FLOW_SHARED)" \
 	  "FLOW_STEP=lengths $(FLOW_OPENROAD) $(IREC_ROOT)/flow/detour.tcl && \
+	   FLOW_STEP=misses $(FLOW_OPENROAD) $(IREC_ROOT)/flow/detour.tcl && \
 	   FLOW_STEP=route $(FLOW_OPENROAD) $(IREC_ROOT)/flow/detour.tcl"
 
 # Fill cells in the routed rows
