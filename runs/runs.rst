@@ -318,7 +318,20 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.029 fast, +0.034 slow after the detour
      - 2.606 on the routed slow SPEF
      - F15: a second route of the nets that the reroute lengthened
-
+   * - F16
+     - fdd4c57
+     - every stage in an empty build folder of a fresh clone, ``make signoff`` at commit ff2cc15 (flow d38bee1), 4 hours 19 minutes: placed setup -0.155 ns; 0 overflows at all global routes; detailed route 1 violation, 124 antenna nets; ECO 15 router violations, 0 antenna nets; reroute 1 violation; detour 12 nets, 1 violation; full sign-off: SIGNOFF FAIL, routing and lvs on 1 short to VSS, electrical on 2 slew pins (3.329 ns, limit 2.507) and 1 pin at 300.5 fF (limit 300)
+     - -0.012 after the tree; +0.023 after ``grepair``; -0.078 routed; +0.011 after the ECO; -0.485 after the reroute; +0.011 after the detour
+     - +0.030 after the tree; -0.003 fast after ``grepair``; +0.031 fast, +0.050 slow after the ECO and the detour
+     - 2.646 on the routed slow SPEF
+     - F16 and F17: a full pass from an empty build
+   * - F17
+     - fdd4c57
+     - F16's stages to the reroute, kept; detour stage of commit e29f299 (12 lengthened nets, 1 net with a slew miss round a detour, 1 net at the reroute's marker, routed again): 2 router violations (the short to VSS), 0 antenna nets; full sign-off: SIGNOFF FAIL, routing, lvs, electrical, slack
+     - -0.004 at sign-off (-0.004 after the detour)
+     - +0.031 fast, +0.053 slow after the detour
+     - 2.646 on the routed slow SPEF
+     - F16 and F17: a full pass from an empty build
 The mutant check and its survivors are in the record M1: mutants and their
 survivors. The cell counts of the first synthesis are in the record Sizing of the first
 synthesis.

@@ -14,9 +14,9 @@ the picture width and modes and runs the memory BIST. The memory controller's
 
 The block is built in IHP SG13G2 at 133 MHz as one flat level, `irec`.
 
-![Routed layout of run F15](runs/f15_route.png)
+![Routed layout of run F17](runs/f17_route.png)
 
-Routed layout of run F15, drawn from its GDS (Metal2 blue, Metal3 green,
+Routed layout of run F17, drawn from its GDS (Metal2 blue, Metal3 green,
 Metal4 orange, Metal5 purple, TopMetal1 grey, the 18 um straps): the logic
 band along the north edge, the two macro columns in the south with logic
 in their 200 um channels, and the centre corridor. The darkest area is in
@@ -35,19 +35,25 @@ commit fdd4c57 writes the predictor's first-column registers a cycle after
 prediction (F10: 318 of 363 setup misses, F11: 225 of 285, end at
 `u_pred.column_q`). The bench, coverage and mutant checks pass on each.
 
-The latest full pass is run F15 (RTL of commit fdd4c57, flow of commit
-d38bee1; record F15). Its verdict is SIGNOFF PASS: `make signoff` ran the
-full `signoff run` in every mode (`func`, `shift`, `capture`) at the slow,
-typical and fast corners and the project's own scripts, and all of them
-pass, so the design is signed off with F15. Setup is met by +0.013 ns at the slow corner in `func` and hold by
-+0.029 ns at the fast corner. F15 kept F13's stages up to the ECO (flow
-of commit 0e53d4e, record F13) and F14's reroute of the ECO's last
-router markers (flow of commit 2c5894c, record F14), whose inputs had
-not changed, and added a second route of the 21 nets that the reroute
-had made over twice as long. F14's one miss, a register output at
-311 fF against the kit's 300 fF, is gone (worst pin 285.5 fF).
-`signoff/pending` is empty. A full pass from an empty build has not run
-since F13, so the stages from synthesis to the ECO rest on F13's run.
+The latest full passes are runs F16 and F17 (RTL of commit fdd4c57,
+record F16 and F17). F16 is `make signoff` on a fresh clone at commit
+ff2cc15 with an empty build folder, so every stage ran again, from
+synthesis to the views in 3.7 hours and the sign-off with the project's
+scripts in 0.6 hours. Its verdict is SIGNOFF FAIL on routing and LVS (one
+short to VSS) and on electrical (two pins at 3.33 ns of slew against
+2.507 ns, one register output at 300.5 fF against 300 fF). F17 is `make
+signoff` at commit e29f299 in the same build folder. That commit changes
+only the detour stage, so the stages up to the reroute were kept from F16,
+and the detour and every stage after it ran again. The slew miss is gone,
+and F17's verdict is SIGNOFF FAIL on routing and LVS (the same short),
+electrical (the same 300.5 fF pin) and slack (setup -0.004 ns at the slow
+corner on 2 endpoints). The design is therefore not signed off, and each
+miss stands in `signoff/pending` with its figure.
+
+Run F15 gave SIGNOFF PASS with the flow of commit d38bee1 on F13's
+placement (records F13 to F15). Global placement does not repeat at a
+fixed thread count, so F16 placed and routed differently from F13, and the
+same flow left the misses above on it.
 
 F13's changes answer F11's misses (setup -0.962 ns, 25 slew and 79
 capacitance misses, 3 clock pins over the slew limit): every repair
@@ -56,10 +62,9 @@ capacitance limit, every stage times the wires at the corners'
 capacitance, the repair stage repairs twice on fresh global routes, the
 clock-tree stage moves registers off the tree's branch nets, and the ECO
 sizes the failing paths' slow drivers on the extracted wires. The figures
-below are F15's, which keeps F13's stages up to the ECO, unless a row
-names another run.
+below are F17's unless a row names another run.
 
-Closed (run F15 unless named):
+Closed (run F17 unless named):
 
 * every bench run passes on the RTL with coverage (lines 99.4%, branches
   98.1%), in CI since the RTL freeze, and the power virus gives
@@ -71,54 +76,68 @@ Closed (run F15 unless named):
 * on the final netlist: structure, equivalence, crossings and the RTL match
   pass, and gate-level simulation passes all 24 runs, the memory BIST with
   and without injected SRAM faults included (gatesim);
-* setup and hold in every mode (`func`, `shift`, `capture`) at the slow,
-  typical and fast corners on the extracted wires: setup +0.013 ns (slow,
-  `func`; F13 +0.010 ns), hold +0.029 ns (fast), recovery and removal met (F11: setup
-  -0.962 ns, hold -0.013 ns in `func` and -0.086 ns in the test modes);
-* full sign-off: SIGNOFF PASS, 29 checks passed (F14: electrical failed
-  on one pin at 311 fF);
-* electrical: no slew, capacitance or fanout miss at any corner, worst
-  capacitance 285.5 fF against 300 fF, and every switching port meets a
-  buffer (F14: 1 capacitance miss; F11: 25 slew and 79 capacitance
-  misses);
-* clocks: clock slew 87.7 ps at most against 150 ps (F11: 286.8 ps on 3
-  pins), and the port-skew items pass;
-* routing and LVS: no short or open (F13: one short to VDD, removed by
-  F14's reroute stage); antenna: no net over the ratio; DRC: no marker;
-* static IR drop on the power virus: 0.929% on VDD (11.2 mV) and 1.023% on
-  VSS (12.3 mV) against 1.6%, with 18 um TopMetal1 straps at a 93.15 um
-  pitch (F2: 2.13% with 5 um straps);
-* every global route has no overflow (F7: 83 overflows);
+* hold in every mode (`func`, `shift`, `capture`) at the slow, typical and
+  fast corners on the extracted wires: +0.031 ns at the fast corner, setup
+  in the test modes and at the typical and fast corners, and recovery and
+  removal (62 of the slack check's 63 items pass);
+* slew and fanout: no miss at any corner (F16: 2 pins at 3.33 ns against
+  2.507 ns), and every switching port meets a buffer;
+* clocks: clock slew 73.6 ps at most against 150 ps (F11: 286.8 ps on
+  3 pins), and the port-skew items pass;
+* antenna: no net over the ratio; DRC: no marker;
+* static IR drop on the power virus: 0.921% on VDD (11.1 mV at x 1.2,
+  y 1,236 um) and 0.991% on VSS (11.9 mV at x 915, y 559 um) against
+  1.6%, with 18 um TopMetal1 straps at a 93.15 um pitch (F2: 2.13% with 5 um
+  straps);
+* every global route has no overflow (F16; F7: 83 overflows);
 * the `func` SDC gives the scan ports the tester budget, and constrained
   and exceptions pass on their items;
 * every clock buffer drives at most eight pins;
 * the SRAMs of each back-to-back pair stand one row apart (design review
   L1);
 * placement, grid, macros, parasitics, corners, power, SDC and goals pass;
-  power on the power virus is 141.0 mW at the typical corner;
-* the clock tree gives 2.606 ns of insertion delay at most (limit 3.0 ns)
-  and 0.250 ns of skew at the port registers of one interface at most
-  (sign-off's port-skew item, over all 639 port registers of `clk_core`,
-  reads 0.262 ns against 0.5 ns), and leads the macros
-  by 0.242 to 0.876 ns (the project's clock report on `6_final.odb` with
-  the routed slow-corner SPEF);
+  power on the power virus is 141.1 mW at the typical corner;
+* the clock tree gives 2.646 ns of insertion delay at most (limit 3.0
+  ns) and 0.244 ns of skew at the port registers of one interface at
+  most (sign-off's port-skew item, over all 639 port registers of
+  `clk_core`, reads 0.282 ns against 0.5 ns), and leads the macros by
+  0.333 to 0.950 ns (the project's clock report on `6_final.odb` with the routed
+  slow-corner SPEF);
 * the shift simulation of the final netlist passes through all 25 chains;
   the floorplan check, the four-state simulation, the fetch-stage check
   and the IR report pass;
 * `signoff run --early` on the placed database passes in CI.
 
-Open (nothing stands in `signoff/pending`; these are listed weaknesses):
+Open (each sign-off miss stands in `signoff/pending`):
 
+* routing and LVS: one short between VSS and `_023857_`, a 9 um net
+  between an AND2 input under a VSS rail and an AOI22 output above it.
+  Both pins lie under the bar of stacked vias from that rail to a
+  TopMetal1 strap (x 513.4 to 517.8 um), and every stage's router crossed
+  the rail through the bar (F16 on Metal4, F17 on Metal2 after a second
+  route in the pins' box and 20 um). The cause is placement, which puts
+  pins under the via bars; F13's one short (to VDD, x 493 um) sat at such
+  a bar too;
+* electrical: one smoother register output
+  (`u_overlap.g_partial[0].value[30]$_DFF_P_/Q`) at 300.5 fF against
+  300 fF at the slow corner, in every mode (F16 and F17). The flow's own
+  extraction reads it under the limit, and the ECO sizes drivers for
+  setup only, not for electrical misses on the extracted wires;
+* setup: -0.004 ns at the slow corner in `func` on 2 endpoints
+  (`u_overlap.beat_valid` to a clock gate of the smoother, TNS
+  -0.0075 ns), after F17's detour stage routed 14 nets again (F16:
+  +0.011 ns);
+* global placement does not repeat at a fixed thread count: F16's first
+  iteration already differs from F13's on the same netlist, so a full
+  pass from an empty build is a new implementation, and F15's SIGNOFF PASS
+  on F13's placement was not repeated by F16 with the same flow;
 * the reroute stage's global route counts none of the kept wires, and its
   congestion iterations take nets round a few crowded gcells beside the
-  supply via stacks; on F14 21 nets came out over twice their ECO length
-  (one register output 1,249 um against 295 um, over the capacitance
-  limit). The detour stage routes those nets again inside their ECO
-  wire's box (record F15), so it repairs the global route's result and
-  not its cause. The worst capacitance is 285.5 fF against 300 fF;
-* F15's SIGNOFF PASS rests on stages that `make signoff` kept because
-  their inputs' content had not changed: synthesis to the ECO from F13 and
-  the reroute from F14. No run from an empty build has given it;
+  supply via stacks; on F14 21 nets and on F16 12 nets came out over twice
+  their ECO length (F16: one register output 1,379 um against 298 um,
+  setup -0.485 ns). The detour stage routes those nets again inside their
+  ECO wire's box (records F15, F16 and F17), so it repairs the global
+  route's result and not its cause;
 * the reroute stage takes the congestion flag off the guides after
   antenna repair, since the router refuses flagged guides (DRT-0352); the
   router's own marker count and sign-off's routing check stand as the
@@ -128,16 +147,16 @@ Open (nothing stands in `signoff/pending`; these are listed weaknesses):
   joined only through higher metal, flags two nets at cumulative ratios
   of 200.2 to 200.9 against 200 on F13's and F14's GDS (record F14); they
   were left as they are, and F15's GDS gives the same two nets at the
-  same ratios (record F15);
+  same ratios (record F15). The deck was not run on F16's or F17's GDS;
 * the clock tree builder clusters sinks across the macro columns (record
   F8); a root for each channel's sinks (run G10) took insertion delay to
   3.046 ns and was not adopted;
-* a full pass from an empty build takes about 5.3 hours: 40 minutes to
-  the end of the repair stage, 73 minutes of detailed route, 91 minutes of
-  ECO with its antenna rounds (F13), 39 minutes of reroute (F14), 46
-  minutes of detour and 6 minutes to the views (F15), and about 35
-  minutes of sign-off and the project's scripts (4 threads a stage and 12 for the routers; F11 took 2.9 hours,
-  with a router that converged);
+* a full pass from an empty build takes about 4.3 hours (F16): 30
+  minutes to the end of the repair stage, 34 minutes of detailed route,
+  109 minutes of ECO with its antenna rounds, 15 minutes of reroute, 27
+  minutes of detour, 6 minutes to the views and about 35 minutes of sign-off and
+  the project's scripts (4 threads a stage and 12 for the routers; F13
+  took about 5.3 hours with its reroute and detour);
 * OpenROAD's incremental global route stops with GRT-0183 (heap underflow)
   on a database read from disk (tool fault, record F8). In one session with
   the first route (G12) it runs, but the nets it adds detour as much as a
@@ -175,33 +194,33 @@ Figures come from the runs and commits named in each row; the run records in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, F15 sign-off, fdd4c57 |
-| Bench runs | all pass | 16 of 16 items (bench check) | F15 sign-off, fdd4c57 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | F13 sign-off, fdd4c57 (F15's coverage check passes) |
+| Throughput | one fully coded macroblock per 192 cycles | 192.00 cycles (`bench_mb_cycles`) | bench `power_virus`, F17 sign-off, fdd4c57 |
+| Bench runs | all pass | 16 of 16 items (bench check) | F17 sign-off, fdd4c57 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | F17 sign-off, fdd4c57 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 3 survivors analysed as equivalent | F13 sign-off, fdd4c57 |
-| Cells | about 31,000 planned; sign-off ceiling 93,000 | 90,005 logic cells in the ORFS netlist | F13 size check, fdd4c57 |
+| Cells | about 31,000 planned; sign-off ceiling 93,000 | 90,005 logic cells in the ORFS netlist | F17 size check, fdd4c57 |
 | Outline | 2:1, 54% at the floorplan | 3,260.16 x 1,630.08 um, 54.0% | F13, 0e53d4e |
-| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.121 ns, TNS -0.7 ns, wires at the slow corner's capacitance (F11: +0.074 ns at nominal) | F13, 0e53d4e |
-| Density after placement | band and corridor about 55 to 60% | band 58.4%, corridor 59.0%, channels 51.5 to 57.6%, utilization 62.3% | F13, 0e53d4e |
-| Clock insertion delay | at most 3.0 ns | 2.606 ns max, 2.269 ns mean, on the routed slow-corner SPEF | F15, clock report on `6_final.odb` |
-| Port-register skew | at most 0.5 ns | 0.250 ns (coefficient link), on the routed slow-corner SPEF | F15, clock report on `6_final.odb` |
-| Setup and hold after the tree | met | setup 0.000 ns, hold +0.030 ns (fast) | F13, 0e53d4e |
-| Global route overflow | none, timing kept | 0 overflows at all three global routes; setup -0.141 ns (TNS -0.6) and hold +0.007 ns (fast) after the repair stage (F11: -0.212 ns, TNS -17.0; F7: 83 overflows, setup -1.807 ns) | F13, 0e53d4e |
-| Detailed route | no violation | F15: 0 router violations and 0 antenna nets after the detour stage, and sign-off's routing check passes; F14: the same after the reroute stage; F13: 56 router violations after the detailed route, 45 after the ECO (39 shorts and 6 spacing errors on Metal2, at x 487 to 517 um, y 1,317 to 1,373 um and x 609 um, y 1,466 um), of which sign-off's routing check finds 1 short | F15, d38bee1; F14, 2c5894c; F13, 0e53d4e |
-| Routed timing, every mode and corner | slack not negative | met: setup +0.013 ns (slow, `func`; F13 +0.010 ns, -0.314 ns before F13's ECO), recovery met, hold +0.029 ns (fast) in every mode (F11: setup -0.962 ns) | F15 sign-off |
-| Electrical and clock slew | Liberty and SDC limits | met: no slew, capacitance or fanout miss, worst capacitance 285.5 fF against 300 fF at the slow corner, every port buffered, clock slew within its limit (F14: 1 pin at 311 fF, a register output detoured by the reroute; F11: 25 slew and 79 capacitance misses) | F15 sign-off |
-| DRC, LVS, antenna | clean | met: 0 DRC markers, no antenna net over the ratio, LVS clean (F13: 1 short) | F15 sign-off |
-| Logic checks on the final netlist | pass | structure, equiv, rtl, crossings, gatesim (24 of 24, BIST included) pass | F15 sign-off |
-| Power on the power virus | measured | 141.0 mW (typical corner) | F15 sign-off |
-| Static IR drop | at most 1.6% at power-virus power | VDD 0.929% (11.2 mV at x 0.2, y 1,312 um), VSS 1.023% (12.3 mV at x 2.2, y 1,315 um) | F15 sign-off and `scripts/ir_report.py` |
-| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 982 flops at most, shift simulation of the final netlist passes | F15, d38bee1 |
-| Four-state simulation | no control output unknown after reset | passes | F13 (`make signoff`), 0e53d4e |
-| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F13 (`make signoff`), 0e53d4e |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none fails (F14: electrical failed on one pin at 311 fF; F13: routing and lvs failed on one short) | F15, `make signoff` at commit d38bee1 (RTL of fdd4c57), stages to the reroute kept from F13 and F14 |
+| Placed setup, `func`, slow corner | WNS no worse than -0.38 ns | -0.155 ns, TNS -0.7 ns, wires at the slow corner's capacitance (F13: -0.121 ns; F11: +0.074 ns at nominal) | F16, d38bee1 |
+| Density after placement | band and corridor about 55 to 60% | band 58.3%, corridor 59.1%, channels 51.3 to 57.6%, utilization 62.3% | F16, d38bee1 |
+| Clock insertion delay | at most 3.0 ns | 2.646 ns max, 2.284 ns mean, on the routed slow-corner SPEF (F15: 2.606 ns) | F17, clock report on `6_final.odb` |
+| Port-register skew | at most 0.5 ns | 0.244 ns (coefficient link), on the routed slow-corner SPEF | F17, clock report on `6_final.odb` |
+| Setup and hold after the tree | met | setup -0.012 ns, hold +0.030 ns (fast) (F13: 0.000 ns, +0.030 ns) | F16, d38bee1 |
+| Global route overflow | none, timing kept | 0 overflows at all three global routes; setup +0.023 ns and hold -0.003 ns (fast) after the repair stage (F13: -0.141 ns and +0.007 ns; F7: 83 overflows, setup -1.807 ns) | F16, d38bee1 |
+| Detailed route | no violation | not met: F17: 2 router markers (1 short to VSS) after the detour stage, 0 antenna nets; F16: the detailed route left 1 marker, the ECO 15, the reroute and the detour 1 each, and that one is the same short throughout; F15: 0 markers (on F13's placement) | F17, e29f299; F16, d38bee1 |
+| Routed timing, every mode and corner | slack not negative | not met: setup -0.004 ns (slow, `func`, 2 endpoints, TNS -0.0075 ns; F16 +0.011 ns; F15 +0.013 ns), hold +0.031 ns (fast), recovery met | F17 sign-off |
+| Electrical and clock slew | Liberty and SDC limits | not met: one register output at 300.5 fF against 300 fF at the slow corner (F16 and F17); no slew or fanout miss (F16: 2 pins at 3.33 ns against 2.507 ns), every port buffered, clock slew 73.6 ps | F17 sign-off |
+| DRC, LVS, antenna | clean | DRC 0 markers and no antenna net over the ratio; LVS not met: one short of `_023857_` to VSS (F16 and F17; F15 clean) | F17 sign-off |
+| Logic checks on the final netlist | pass | structure, equiv, rtl, crossings, gatesim (24 of 24, BIST included) pass | F17 sign-off |
+| Power on the power virus | measured | 141.1 mW (typical corner) | F17 sign-off |
+| Static IR drop | at most 1.6% at power-virus power | VDD 0.921% (11.1 mV at x 1.2, y 1,236 um), VSS 0.991% (11.9 mV at x 915, y 559 um) | F17 sign-off and `scripts/ir_report.py` |
+| Scan chains | about 12 of at most 1,000 flops, no clock mixing | 25 chains, 982 flops at most, shift simulation of the final netlist passes | F17, e29f299 |
+| Four-state simulation | no control output unknown after reset | passes | F17 (`make signoff`), e29f299 |
+| Fetch bus | exactly two stages each way | 145 bits and the credit, two stages each | F17 (`make signoff`), e29f299 |
+| Full sign-off | SIGNOFF PASS | not met: SIGNOFF FAIL on routing, lvs, electrical and slack (F16: routing, lvs and electrical; F15: SIGNOFF PASS on F13's placement) | F17, `make signoff` at commit e29f299 on F16's stages to the reroute; F16, `make signoff` at commit ff2cc15 from an empty build |
 
-`runs/signoff.csv` holds the F15 sign-off figures, written by `signoff run
+`runs/signoff.csv` holds the F17 sign-off figures, written by `signoff run
 --record` through `make signoff SIGNOFF_FLAGS=--record`. The commits after
-d38bee1 change only records, the README and `signoff/pending`.
+e29f299 change only records, the README and `signoff/pending`.
 
 ## Using the repository
 
@@ -217,7 +236,7 @@ d38bee1 change only records, the README and `signoff/pending`.
 | `make fetch-stages` | traces every fetch bus bit through exactly two unreset, ungated stages (`fetch-stages-bad` shows it failing) |
 | `make scan scan-sim` | stitches the 25 scan chains by location, with a buffer at each chain port and a delay cell at each chain head, and shifts patterns through each of them in simulation |
 | `make cts clock-report` | builds the clock tree and measures insertion delay, port-register skew and the macros' lead on placement estimates (`clock-report-bad` shows it failing on a late register); `make signoff` measures the final database on its slow-corner SPEF |
-| `make groute grepair droute eco reroute detour fill final` | global route with the congestion by region, two rounds of timing repair on the global route's parasitics, each followed by a full global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, sizing of the failing paths' slow drivers timed on the extracted wires, repair with the other cells locked and a resized cell that legalization moves more than 50 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), the reroute of every signal net within 1 um of a marker that the ECO's router left (`flow/reroute.tcl`: a global route of those nets over the wires kept, with no capacity held back, the router bounded to iteration 10, a second route of any such net whose wire spans over five times its pins' half perimeter, inside guides over its pins' box, up to two antenna rounds, then extraction and the misses at each corner), the second route of every net that the reroute made over twice its ECO length and 100 um longer, inside guides over its ECO wire's box (`flow/detour.tcl`), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f15_route.png` is F15's) |
+| `make groute grepair droute eco reroute detour fill final` | global route with the congestion by region, two rounds of timing repair on the global route's parasitics, each followed by a full global route with the clock nets on Metal4 and Metal5, antenna repair and a detailed route bounded to search-and-repair iterations 0 to 12, the timing ECO on the routed database (`flow/eco.tcl`: extraction scaled to each corner, port buffers, sizing of the failing paths' slow drivers timed on the extracted wires, repair with the other cells locked and a resized cell that legalization moves more than 50 um put back, a full global route for the changed nets, the router bounded to iteration 6, then up to three rounds of antenna repair, each followed by the router), the reroute of every signal net within 1 um of a marker that the ECO's router left (`flow/reroute.tcl`: a global route of those nets over the wires kept, with no capacity held back, the router bounded to iteration 10, a second route of any such net whose wire spans over five times its pins' half perimeter, inside guides over its pins' box, up to two antenna rounds, then extraction and the misses at each corner), the second route of every net that the reroute made over twice its ECO length and 100 um longer, inside guides over its ECO wire's box, of every net with a slew or capacitance miss on the reroute's extracted wires whose wire is over twice its pins' half perimeter, inside its pins' box, and of the nets at the reroute's last markers (`flow/detour.tcl`), fill, then the final database, DEF, netlist and GDS, and the routed picture `build/flow/reports/route.png` (`flow/route_picture.py`; `runs/f17_route.png` is F17's) |
 | `make views` | the hand-off views: abstract LEF, Liberty and SPEF for each corner, netlist and SDCs in `build/flow/views/` |
 | `make signoff` | every stage from a clean checkout, then the full `signoff run` and the project's own scripts; it takes hours and stays outside CI (`SIGNOFF_FLAGS=--record` keeps the run's figures in `runs/signoff.csv`) |
 | `make ir-report-bad` | shows the IR report failing on damaged drop files |
