@@ -50,7 +50,7 @@ stages after it are F16's own results, not a rerun of F13's.
      - 45
      - 15
    * - reroute, markers left / setup (ns)
-     - 0 / (F14)
+     - 0 / +0.013 (F14)
      - 1 / -0.485
    * - detour, nets / markers left / setup (ns)
      - 21 / 0 / +0.013 (F15)
