@@ -51,6 +51,8 @@ module irec_apb (
   logic        bist_done;
   logic        bist_fail;
   logic        bist_done_seen;
+  logic        bist_grant;
+  logic [9:0]  bist_flags;
 
   logic [2:0]  state;
   logic        error;
@@ -58,6 +60,9 @@ module irec_apb (
   logic        commit;
   logic [15:0] copy_count;
   logic [9:0]  bist_result;
+  logic [11:0] width;
+  logic [1:0]  mode;
+  logic        copy_load;
 
   logic [9:0]  word;
   logic [5:0]  hit;
@@ -81,6 +86,11 @@ module irec_apb (
   irec_sync u_sync_bist_run   (.clk(pclk), .rst_n(rst_n), .d(bist_run_async),   .q(bist_run));
   irec_sync u_sync_bist_done  (.clk(pclk), .rst_n(rst_n), .d(bist_done_async),  .q(bist_done));
   irec_sync u_sync_bist_fail  (.clk(pclk), .rst_n(rst_n), .d(bist_fail_async),  .q(bist_fail));
+  irec_sync u_sync_bist_grant (.clk(pclk), .rst_n(rst_n), .d(bist_grant_async), .q(bist_grant));
+
+  for (genvar i = 0; i < 10; i++) begin : g_flag
+    irec_sync u_sync (.clk(pclk), .rst_n(rst_n), .d(bist_result_async[i]), .q(bist_flags[i]));
+  end
 
   // Decode the address
   assign word = paddr[11:2];
@@ -177,7 +187,7 @@ module irec_apb (
             bist_req <= 1'b0;
           end else if (bist_ans) begin
             state    <= RESPOND;
-            error    <= !bist_grant_async;
+            error    <= !bist_grant;
             bist_req <= 1'b0;
           end
         end
@@ -192,15 +202,29 @@ module irec_apb (
   // Configuration registers
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_width <= WIDTH_RESET;
-      cfg_mode  <= MODE_RESET;
+      width <= WIDTH_RESET;
+      mode  <= MODE_RESET;
     end else if (config_write_go) begin
       if (hit[SEL_WIDTH] && width_valid) begin
-        cfg_width <= pwdata[11:0];
+        width <= pwdata[11:0];
       end
       if (hit[SEL_MODE]) begin
-        cfg_mode <= pwdata[1:0];
+        mode <= pwdata[1:0];
       end
+    end
+  end
+
+  // Hold the acknowledged values for the core
+  // These registers have no reset. presetn drops the acknowledge at once, but
+  // the core can still see it for two cycles of its synchronizer, so what it
+  // copies then must not change. They load only with a new acknowledge, which
+  // needs COMMIT set again after presetn.
+  assign copy_load = cfg_req && commit && !cfg_ack && !config_write_go;
+
+  always_ff @(posedge pclk) begin
+    if (copy_load) begin
+      cfg_width <= width;
+      cfg_mode  <= mode;
     end
   end
 
@@ -208,7 +232,7 @@ module irec_apb (
   // A core reset withdraws the request, which ends the copy like any other.
   assign copy_end   = cfg_ack && !cfg_req;
   assign commit_set = pwdata[0] && ((decode && pwrite && hit[SEL_CTRL] && !pwdata[1]) ||
-                                    (bist_answered && bist_grant_async));
+                                    (bist_answered && bist_grant));
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,7 +243,7 @@ module irec_apb (
       if (copy_end) begin
         cfg_ack    <= 1'b0;
         copy_count <= copy_count + 16'd1;
-      end else if (cfg_req && commit && !config_write_go) begin
+      end else if (copy_load) begin
         cfg_ack <= 1'b1;
       end
 
@@ -232,8 +256,8 @@ module irec_apb (
   end
 
   // Take the fail flags once per run
-  // They are stable while BIST done is high, and sampling them only on its
-  // rise keeps a later core reset from catching them mid-change.
+  // Each flag settles at least a core cycle before done rises, so its
+  // synchronized copy is final by the rise of the synchronized done.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done_seen <= 1'b0;
@@ -243,7 +267,7 @@ module irec_apb (
       if (!bist_done) begin
         bist_result <= 10'd0;
       end else if (!bist_done_seen) begin
-        bist_result <= bist_result_async;
+        bist_result <= bist_flags;
       end
     end
   end
@@ -257,8 +281,8 @@ module irec_apb (
                         busy && !core_reset};
 
   assign prdata = ({32{read_select[SEL_ID]}}     & ID_VALUE) |
-                  ({32{read_select[SEL_WIDTH]}}  & {20'd0, cfg_width}) |
-                  ({32{read_select[SEL_MODE]}}   & {30'd0, cfg_mode}) |
+                  ({32{read_select[SEL_WIDTH]}}  & {20'd0, width}) |
+                  ({32{read_select[SEL_MODE]}}   & {30'd0, mode}) |
                   ({32{read_select[SEL_CTRL]}}   & {31'd0, commit}) |
                   ({32{read_select[SEL_STATUS]}} & status_word) |
                   ({32{read_select[SEL_RESULT]}} & {22'd0, bist_result});

@@ -7,7 +7,10 @@ module irec_coef_in (
   output logic        coef_ready,
   input  logic [35:0] coef_data,
   input  logic [1:0]  coef_slots,
+  // Blocks are counted from the block ends, so the block number is not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]  coef_block,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        coef_block_end,
   input  logic        coef_mb_start,
   input  logic [31:0] coef_header,
@@ -51,16 +54,19 @@ module irec_coef_in (
   localparam logic [2:0] BIST   = 3'd6;
 
   logic [2:0]       state_q;
-  logic [1:0][74:0] skid_q;
+  logic [1:0][71:0] skid_q;
   logic [1:0]       skid_count_q;
   logic             hold_q;
   logic             picture_last_q;
   logic [1:0]       quiet_count_q;
   logic             bist_seen_q;
+  logic             answer_due_q;
   logic             s1_valid_q;
   logic [42:0]      s1_q;
   logic             s2_valid_q;
   logic [41:0]      s2_q;
+  logic [2:0]       block_count_q;
+  logic             mb_open_q;
 
   logic        ack_sync;
   logic        bist_req_sync;
@@ -75,6 +81,10 @@ module irec_coef_in (
   logic        head_last;
   logic [31:0] head_header;
   logic        head_mb_start;
+  logic        head_block_end;
+  logic        fill;
+  logic        drop;
+  logic        block_closes;
   logic        s2_take;
   logic        s1_move;
   logic        s1_free;
@@ -98,11 +108,20 @@ module irec_coef_in (
 
   // Head of the skid buffer
   assign head_valid = (skid_count_q != 2'd0);
-  assign head_header = skid_q[0][74:43];
-  assign head_mb_start = skid_q[0][42];
+  assign head_header = skid_q[0][71:40];
+  assign head_mb_start = skid_q[0][39];
   assign head_picture_start = head_mb_start && head_header[11];
-  assign head_last = skid_q[0][40:38] == 3'd5 && skid_q[0][41] &&
-                     (head_mb_start ? head_header[12] : picture_last_q);
+  assign head_block_end = skid_q[0][38];
+
+  // Repair the framing
+  // Blocks are numbered here and coef_block is not read, so every later unit
+  // sees blocks 0 to 5, each ended, in every macroblock. A macroblock start
+  // that arrives early is held while empty ended blocks close the open
+  // macroblock, and a beat outside any macroblock is dropped.
+  assign fill = head_valid && head_mb_start && mb_open_q;
+  assign drop = head_valid && !head_mb_start && !mb_open_q;
+  assign block_closes = fill || head_block_end;
+  assign head_last = block_count_q == 3'd5 && block_closes && picture_last_q;
 
   // Two-beat delay line
   assign s2_take = s2_valid_q && beat_ready;
@@ -120,8 +139,14 @@ module irec_coef_in (
         load = pop;
       end
       OPEN: begin
-        pop = head_valid && !head_picture_start && s1_free;
-        load = pop;
+        if (drop) begin
+          pop = 1'b1;
+        end else if (fill) begin
+          load = s1_free;
+        end else begin
+          pop = head_valid && !head_picture_start && s1_free;
+          load = pop;
+        end
       end
       default: begin
       end
@@ -131,7 +156,7 @@ module irec_coef_in (
   assign push = coef_valid && coef_ready;
   assign skid_count_next = skid_count_q + {1'b0, push} - {1'b0, pop};
   assign quiet = !s1_valid_q && !s2_valid_q && front_idle && back_idle && !ack_sync;
-  assign decide = bist_req_sync && !bist_ans;
+  assign decide = bist_req_sync && !bist_ans && !answer_due_q;
   assign grant_ok = state_q == CLOSED && skid_count_q == 2'd0 && !s1_valid_q && !s2_valid_q &&
                     front_idle && back_idle && !cfg_req && !ack_sync && !push;
 
@@ -168,7 +193,7 @@ module irec_coef_in (
         end
       end
       OPEN: begin
-        if (head_valid && head_picture_start) begin
+        if (head_valid && head_picture_start && !mb_open_q) begin
           state_next = ENDING;
         end else if (load && head_last) begin
           state_next = CLOSED;
@@ -194,6 +219,7 @@ module irec_coef_in (
       picture_last_q <= 1'b0;
       quiet_count_q <= '0;
       bist_seen_q <= 1'b0;
+      answer_due_q <= 1'b0;
       cfg_req <= 1'b0;
       end_request <= 1'b0;
       mb_cols <= 8'd120;
@@ -206,6 +232,8 @@ module irec_coef_in (
       s1_valid_q <= 1'b0;
       s2_valid_q <= 1'b0;
       header_valid <= 1'b0;
+      block_count_q <= '0;
+      mb_open_q <= 1'b0;
     end else begin
       state_q <= state_next;
       skid_count_q <= skid_count_next;
@@ -214,8 +242,16 @@ module irec_coef_in (
       end_request <= state_q == ENDING && state_next == QUIET;
       bist_start <= 1'b0;
 
-      if (load && head_mb_start) begin
+      if (load && !fill && head_mb_start) begin
         picture_last_q <= head_header[12];
+      end
+
+      // Count the blocks of the open macroblock
+      if (load) begin
+        if (block_closes) begin
+          block_count_q <= (block_count_q == 3'd5) ? 3'd0 : block_count_q + 3'd1;
+        end
+        mb_open_q <= !(block_closes && block_count_q == 3'd5);
       end
 
       // Wait for a quiet pipeline
@@ -238,13 +274,18 @@ module irec_coef_in (
       end
 
       // Answer a BIST request
+      // The grant settles a cycle before the answer rises, so the register
+      // file finds it final through its own synchronizer.
+      answer_due_q <= decide;
       if (decide) begin
-        bist_ans <= 1'b1;
         bist_grant <= grant_ok;
         if (grant_ok) begin
           bist_start <= 1'b1;
           bist_seen_q <= 1'b0;
         end
+      end
+      if (answer_due_q) begin
+        bist_ans <= 1'b1;
       end else if (bist_ans && !bist_req_sync) begin
         bist_ans <= 1'b0;
         bist_grant <= 1'b0;
@@ -265,7 +306,7 @@ module irec_coef_in (
       if (header_take) begin
         header_valid <= 1'b0;
       end
-      if (load && head_mb_start) begin
+      if (load && !fill && head_mb_start) begin
         header_valid <= 1'b1;
       end
 
@@ -280,13 +321,12 @@ module irec_coef_in (
       skid_q[0] <= skid_q[1];
     end
     if (push) begin
-      skid_q[skid_count_q - {1'b0, pop}] <= {coef_header, coef_mb_start, coef_block_end, coef_block,
-                                              coef_slots, coef_data};
+      skid_q[skid_count_q - {1'b0, pop}] <= {coef_header, coef_mb_start, coef_block_end, coef_slots, coef_data};
     end
     if (load) begin
-      s1_q <= skid_q[0][42:0];
+      s1_q <= fill ? {2'b01, block_count_q, 38'd0} : {skid_q[0][39:38], block_count_q, skid_q[0][37:0]};
     end
-    if (load && head_mb_start) begin
+    if (load && !fill && head_mb_start) begin
       header_next <= head_header;
     end
     if (s1_move) begin

@@ -15,6 +15,7 @@ module irec_iscan (
   output logic [1:0]  buf_written,
   output logic [5:0]  buf_block,
   output logic [23:0] buf_dc,
+  output logic [1:0]  buf_dc_known,
   input  logic        rd_enable,
   input  logic        rd_buffer,
   input  logic [2:0]  rd_row,
@@ -100,6 +101,7 @@ module irec_iscan (
   logic                  write_buffer_q;
   logic [1:0][2:0]       block_q;
   logic [1:0][11:0]      dc_q;
+  logic [1:0]            dc_seen_q;
   logic [1:0][63:0]      present_q;
   logic                  store_valid_q;
   logic                  store_buffer_q;
@@ -143,17 +145,25 @@ module irec_iscan (
       write_buffer_q <= 1'b0;
       block_q <= '0;
       dc_q <= '0;
+      dc_seen_q <= '0;
       store_valid_q <= 1'b0;
     end else begin
       store_valid_q <= fire;
       if (rd_enable && release_q) begin
         state_q[release_buffer_q] <= FREE;
+        dc_seen_q[release_buffer_q] <= 1'b0;
       end
       if (fire) begin
         state_q[write_buffer_q] <= wr_block_end ? FULL : FILLING;
         if (first) begin
           block_q[write_buffer_q] <= wr_block;
+        end
+
+        // Take the DC from the first beat that carries a slot
+        // Empty beats may open a block, so the DC waits for the first slot.
+        if (first || !dc_seen_q[write_buffer_q]) begin
           dc_q[write_buffer_q] <= (wr_slots != 2'd0 && wr_data[5:0] == 6'd0) ? wr_data[17:6] : 12'd0;
+          dc_seen_q[write_buffer_q] <= wr_slots != 2'd0;
         end
         if (wr_block_end) begin
           write_buffer_q <= ~write_buffer_q;
@@ -284,6 +294,13 @@ module irec_iscan (
 
   assign buf_block = block_q;
   assign buf_dc = dc_q;
+
+  // A block's DC is known at its first slot or at its end
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_dc_known[b] = dc_seen_q[b] || state_q[b] == FULL;
+    end
+  end
   assign idle = (state_q[0] == FREE) && (state_q[1] == FREE);
 
 endmodule

@@ -45,6 +45,11 @@ module irec_pred (
     return {m, h};
   endfunction
 
+  // AC predictors are rescaled with one step less than dequantization uses
+  function automatic logic [5:0] rescale_step(input logic [4:0] m, input logic h);
+    return {m, h} - 6'd1;
+  endfunction
+
   function automatic logic [5:0] dc_step(input logic [4:0] m);
     if (m <= 5'd2) begin
       return {m, 1'b0};
@@ -316,6 +321,7 @@ module irec_pred (
   logic [1:0]  buf_written;
   logic [5:0]  buf_block;
   logic [23:0] buf_dc;
+  logic [1:0]  buf_dc_known;
   logic [95:0] rd_coef;
   logic        scan_idle;
   logic        stall;
@@ -340,6 +346,7 @@ module irec_pred (
     .buf_written (buf_written),
     .buf_block   (buf_block),
     .buf_dc      (buf_dc),
+    .buf_dc_known(buf_dc_known),
     .rd_enable   (~stall),
     .rd_buffer   (read_buffer_q),
     .rd_row      (read_row_q),
@@ -542,9 +549,9 @@ module irec_pred (
   // Derive the current steps
   always_ff @(posedge clk) begin
     current_dc_step_q <= dc_step(quantizer(engine_header_q[4:0]));
-    current_ac_step_q <= ac_step(quantizer(engine_header_q[4:0]), engine_header_q[5]);
+    current_ac_step_q <= rescale_step(quantizer(engine_header_q[4:0]), engine_header_q[5]);
     current_dc_recip_q <= RECIPROCALS[dc_step(quantizer(engine_header_q[4:0])) * 19 +: 19];
-    current_ac_recip_q <= RECIPROCALS[ac_step(quantizer(engine_header_q[4:0]), engine_header_q[5]) * 19 +: 19];
+    current_ac_recip_q <= RECIPROCALS[rescale_step(quantizer(engine_header_q[4:0]), engine_header_q[5]) * 19 +: 19];
   end
 
   // Tag pipeline
@@ -584,7 +591,7 @@ module irec_pred (
           value = value | source_elements[2 * step + l];
         end
       end
-      neighbor_step = (element == 3'd0) ? dc_step(source_m) : ac_step(source_m, source_h);
+      neighbor_step = (element == 3'd0) ? dc_step(source_m) : rescale_step(source_m, source_h);
       current_step = (element == 3'd0) ? current_dc_step_q : current_ac_step_q;
       current_recip = (element == 3'd0) ? current_dc_recip_q : current_ac_recip_q;
     end
@@ -671,7 +678,8 @@ module irec_pred (
     end
   end
 
-  assign dc_issue = buf_started[dc_buffer_q] && !dc_done_q[dc_buffer_q] && !l1_valid_q && dc_ready;
+  assign dc_issue = buf_started[dc_buffer_q] && buf_dc_known[dc_buffer_q] && !dc_done_q[dc_buffer_q] &&
+                    !l1_valid_q && dc_ready;
 
   // Pick the other macroblocks' neighbors
   always_comb begin
@@ -741,7 +749,7 @@ module irec_pred (
     size_left = gap_left[12] ? 13'(gap_right) : 13'(gap_left);
     size_top = gap_top[12] ? 13'(gap_bottom) : 13'(gap_top);
     if (l1_top_avail_q) begin
-      from_left = l1_left_avail_q && (size_left > size_top);
+      from_left = l1_left_avail_q && (size_left >= size_top);
     end else begin
       from_left = 1'b1;
     end

@@ -69,26 +69,14 @@ model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.bist_req", "u_apb.cfg_ack", "u_bist.running", "u_bist.done", "u_bist.fail_any", "u_coef_in.bist_ans", "u_coef_in.cfg_req", "u_coef_in.core_busy"]
-reason = "four-phase handshakes and status levels, each a single register into a two-flop synchronizer of the other clock"
+from = ["u_apb.bist_req", "u_apb.cfg_ack", "u_bist.running", "u_bist.done", "u_bist.fail_any", "u_coef_in.bist_ans", "u_coef_in.bist_grant", "u_coef_in.cfg_req", "u_coef_in.core_busy", "u_ovl_ram_*.bist_fail", "u_pred_ram_*.bist_fail"]
+reason = "four-phase handshakes and status levels, each a single register into a two-flop synchronizer of the other clock; the grant settles a core cycle before the answer rises and each fail flag a core cycle before done rises, so their synchronized copies are final when the register file reads them on the synchronized answer or done"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cfg_width", "u_apb.cfg_mode"]
 to = ["u_coef_in.mb_cols", "u_coef_in.hsmooth", "u_coef_in.overlap_en"]
-reason = "the register file holds WIDTH and MODE stable while its acknowledge is up, and the core copies them only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_coef_in.bist_grant"]
-to = ["u_apb.commit", "u_apb.error"]
-reason = "the grant is held stable while the BIST answer is up, and the register file reads it only on the synchronized answer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ovl_ram_*.bist_fail", "u_pred_ram_*.bist_fail"]
-to = ["u_apb.bist_result"]
-reason = "the fail flags are stable once the BIST is done, and the register file takes them only on the rise of the synchronized done"
+reason = "the register file loads these copy registers only at the edge that raises its acknowledge, while the core waits with its request up and its synchronized acknowledge low, and presetn does not reset them; after presetn drops the acknowledge no load can come before COMMIT is written again, many pclk cycles after the core's synchronizer has let the acknowledge go, so the core copies them only while they are stable"
 
 [[crossing]]
 scheme = "reset"
