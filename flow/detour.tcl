@@ -185,6 +185,7 @@ progress "picked $boxed nets with a miss round a detour"
 # the guides' own margin reaches 20 um past the pins and beyond the bar.
 set marker_margin [expr {round(10.0 * $dbu)}]
 set marker_nets 0
+set moved_cells 0
 set reroute_violations ""
 foreach line [split [read [set channel [open $build_dir/reports/reroute_summary.rpt]]][close $channel] \n] {
   regexp {^router_violations (\d+)$} $line match reroute_violations
@@ -213,17 +214,144 @@ if {$reroute_violations > 0} {
   foreach entry $detoured {
     dict set picked [[lindex $entry 0] getName] 1
   }
+  set marker_list {}
   dict for {name unused} $marker_names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $picked $name]} continue
+    lappend marker_list $net
+  }
+
+  # Find the columns of the stacked-via bars from the rails to the straps
+  set bars [dict create]
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} continue
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {$via ne "NULL" && [string match via1_2* [$via getName]]} {
+          dict set bars "[$wire xMin] [$wire xMax]" 1
+        }
+      }
+    }
+  }
+  set bar_columns [dict keys $bars]
+  progress "found [llength $bar_columns] columns of stacked-via bars"
+
+  # Move the marker nets' cells out from under the bars
+  # On F13 and F16 the one short left by every router run joined a 9 um net
+  # to a rail where its pins lay under such a bar, which blocks Metal2 to
+  # Metal5 at every rail. Each cell of a marker net that overlaps a bar
+  # column is moved along its row to the nearest free place clear of every
+  # bar, and each of its signal nets is routed again in its pins' box.
+  set moves [dict create]
+  foreach net $marker_list {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst isFixed] ||
+          [dict exists $moves [$inst getName]]} continue
+
+      # Leave clock buffers, registers and gates on their tree
+      set clocked 0
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
+      set box [$inst getBBox]
+      set under 0
+      foreach column $bar_columns {
+        lassign $column bar_low bar_high
+        if {[$box xMax] > $bar_low && [$box xMin] < $bar_high} {
+          set under 1
+        }
+      }
+      if {!$under} continue
+      dict set moves [$inst getName] $inst
+    }
+  }
+  dict for {name inst} $moves {
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set row_found ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+        set row_found $row
+      }
+    }
+    if {$row_found eq ""} {
+      error "detour: no row holds $name"
+    }
+    set row_box [$row_found getBBox]
+    set site [[$row_found getSite] getWidth]
+    set window [expr {round(30.0 * $dbu)}]
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax] &&
+          [$other_box xMax] > [$box xMin] - $window - $width && [$other_box xMin] < [$box xMax] + $window + $width} {
+        lappend taken [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set blocked [$blockage getBBox]
+      if {[$blocked yMax] > [$box yMin] && [$blocked yMin] < [$box yMax]} {
+        lappend taken [list [$blocked xMin] [$blocked xMax]]
+      }
+    }
+    foreach column $bar_columns {
+      lappend taken $column
+    }
+    set best ""
+    for {set step 1} {$step * $site <= $window && $best eq ""} {incr step} {
+      foreach x [list [expr {[$box xMin] - $step * $site}] [expr {[$box xMin] + $step * $site}]] {
+        if {$best ne "" || $x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set free 1
+        foreach span $taken {
+          if {$x + $width > [lindex $span 0] && $x < [lindex $span 1]} {
+            set free 0
+          }
+        }
+        if {$free} {
+          set best $x
+        }
+      }
+    }
+    if {$best eq ""} {
+      progress "found no free place clear of the bars for $name within 30 um"
+      continue
+    }
+    set old_x [$box xMin]
+    lassign [$inst getLocation] location_x location_y
+    $inst setLocation [expr {$location_x + $best - $old_x}] $location_y
+    incr moved_cells
+    progress [format "moved %s from x %.2f to %.2f um, clear of the bars" $name \
+      [expr {$old_x / double($dbu)}] [expr {$best / double($dbu)}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[lsearch -exact $marker_list $net] < 0} {
+        lappend marker_list $net
+      }
+    }
+  }
+
+  foreach net $marker_list {
+    if {[dict exists $picked [$net getName]]} continue
+    dict set picked [$net getName] 1
     lassign [pin_box $net] x1 y1 x2 y2
     lappend detoured [list $net [expr {$x1 - $marker_margin}] [expr {$y1 - $marker_margin}] \
       [expr {$x2 + $marker_margin}] [expr {$y2 + $marker_margin}]]
     incr marker_nets
-    progress "left at a marker of the reroute: $name"
+    progress "left at a marker of the reroute, or on a moved cell: [$net getName]"
   }
 }
-progress "picked $marker_nets nets at the reroute's markers"
+progress "picked $marker_nets nets at the reroute's markers, moved $moved_cells cells"
 
 # Give each picked net guides over its box
 # Guides on every routing layer over the box and a margin leave the router
@@ -260,7 +388,7 @@ global_connect
 set violations [expr {[llength $detoured] ? [detailed_route_num_drvs] : 0}]
 set antenna_nets [check_antennas -report_file $build_dir/reports/detour_antennas.rpt]
 set channel [open $build_dir/reports/detour_summary.rpt w]
-puts $channel "lengthened_nets [expr {[llength $detoured] - $boxed - $marker_nets}]\nboxed_nets $boxed\nmarker_nets $marker_nets\nrouter_violations $violations\nantenna_nets $antenna_nets"
+puts $channel "lengthened_nets [expr {[llength $detoured] - $boxed - $marker_nets}]\nboxed_nets $boxed\nmarker_nets $marker_nets\nmoved_cells $moved_cells\nrouter_violations $violations\nantenna_nets $antenna_nets"
 close $channel
 progress "$violations router violations, $antenna_nets antenna nets"
 
