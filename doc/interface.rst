@@ -408,22 +408,74 @@ if its last macroblock had carried ``PIC_LAST``.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-Let B_k be the number of beats of block k of a macroblock, and R be 8 with
-``TRANSFORM_POINTS`` = 8 and 16 with 4 (the cycles the transform needs for one
-block). The inverse-scan buffer holds two blocks, so a block can be written
-while the one before it is read out, and each block occupies the link for at
-least R cycles. With ``smp_ready`` high and a beat offered in every cycle, the
-first beats of successive macroblocks of one picture are therefore accepted at
-a mean interval of at most max(the sum over k of max(B_k, R), S) + 2
-cycles, averaged over any eight or more consecutive macroblocks away from the
-start and end of a picture. S is 0 with ``MODE.HSMOOTH`` clear and 97 with it
-set, because the horizontal edges are smoothed in a pass of their own. That is
-192 cycles for a fully coded macroblock, and 48 (or 96) for one with only DC
-coefficients. A stream of fully coded macroblocks is therefore accepted without a
-stall. The picture start and the flush stall the link as described below.
-The first sample of a macroblock group leaves within 400 cycles after the
-last beat of the macroblock to its right has been accepted (of that
-macroblock itself, in the last column).
+The rate at which macroblocks are accepted is set by the inverse-scan buffer,
+which holds two blocks, and by the transform, which reads a block out of it in
+R cycles. R is 8 with ``TRANSFORM_POINTS`` = 8 and 16 with 4. Block k of a
+macroblock (k = 0 to 5) is read out once the block before it has been read out
+and once it is ready, L_k cycles after its first beat has been written:
+
+* L_k is the larger of B_k, the number of beats of the block, and 4 + e_k,
+  where e_k is the number of beats of an intra block ahead of its first beat
+  with a slot (0 for an inter block, or when the first beat carries one). The
+  four cycles are those of the DC loop.
+* For block 0 of an intra macroblock, L_0 is at least 12, or 18 with
+  ``ACPRED``, because its DC prediction waits until the neighbors of the
+  macroblock have been rescaled, which starts when the header reaches the
+  predictor.
+
+A macroblock then takes at most
+
+::
+
+   T = max(sum over k of max(L_k, R) + J, S)
+
+cycles. A buffer takes its next block one cycle after the readout of the
+previous one has ended, which costs a cycle when a block with L_k of R or
+more follows one with L of R or less. J counts these blocks, at most three a
+macroblock, and block 0 follows block 5 of the macroblock before. S is 0 with
+``MODE.HSMOOTH`` clear and 97 with it set, because the horizontal edges are
+smoothed in a pass of their own.
+
+With ``smp_ready`` high and a beat offered in every cycle, the interval
+between the acceptance of the first beats of macroblocks m and m + n of one
+picture is at most the sum of T over macroblocks m to m + n - 1 plus 3R
+cycles, away from the start and end of the picture. The 3R allows for the
+short blocks that the link input and the inverse-scan buffer can hold ahead
+of the readout, which let a single interval exceed its T. The picture start
+and the flush stall the link as described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macroblock
+     - T at 8 points
+     - T at 4 points
+   * - fully coded, 32 beats a block
+     - 192
+     - 192
+   * - 8 beats a block, inter
+     - 51
+     - 96
+   * - 8 beats a block, intra
+     - 55
+     - 96
+   * - 8 beats a block, intra with ``ACPRED``
+     - 61
+     - 99
+   * - only DC coefficients, inter
+     - 48
+     - 96
+   * - only DC coefficients, intra
+     - 53
+     - 96
+   * - only DC coefficients, intra with ``ACPRED``
+     - 59
+     - 99
+
+A fully coded macroblock takes one cycle for each of its 192 beats, so a
+stream of them is accepted without a stall. The first sample of a macroblock
+group leaves within 400 cycles after the last beat of the macroblock to its
+right has been accepted (of that macroblock itself, in the last column).
 
 Fetch bus
 ---------
