@@ -160,7 +160,7 @@ unless the table says otherwise.
      - 1
      - 
      - south
-     - APB clock, 50 MHz, asynchronous to ``clk_core``
+     - APB clock, any frequency up to 50 MHz, in any phase to ``clk_core``
    * - ``presetn``
      - in
      - 1
@@ -196,13 +196,15 @@ unless the table says otherwise.
      - 1
      - ``pclk``
      - south
-     - transfer completes
+     - transfer completes, decoded from ``penable`` in the access phase, not
+       registered
    * - ``pslverr``
      - out
      - 1
      - ``pclk``
      - south
-     - transfer refused, valid with ``pready``
+     - transfer refused, valid with ``pready``, decoded from ``penable`` in
+       the access phase, not registered
    * - ``test_mode``
      - in
      - 1
@@ -227,6 +229,10 @@ unless the table says otherwise.
      - shift clock
      - south
      - scan chain outputs; tied low in the RTL, driven after scan insertion
+
+APB3 allows ``pready`` and ``pslverr`` to follow ``penable`` in the same
+cycle, and the path is timed within the APB input and output delays (see the
+specification, section Budgets).
 
 ``test_mode`` and ``scan_en`` must be low in functional operation. The RTL
 reads ``test_mode`` at the clock gates and reset synchronizers only, and
