@@ -550,8 +550,8 @@ Unused bits read zero and are ignored on write.
 
 ``WIDTH``
    The width of the next picture in pixels, a multiple of 16 from 16 to 2,048.
-   A write of any other value is refused with ``pslverr`` and leaves the
-   register unchanged.
+   Bits 31:12 are ignored. A write is refused with ``pslverr`` when bits 11:0
+   are not a legal width, and it then leaves the register unchanged.
 
 ``MODE``
    ``OVERLAP_EN`` allows overlap smoothing where the header's ``OVERLAP``
@@ -567,7 +567,9 @@ Unused bits read zero and are ignored on write.
    until ``COMMIT`` is set (see Configuration copy).
 
 ``CTRL.BIST_START``
-   Writing 1 asks for a memory BIST run (see Memory BIST). It reads 0.
+   Writing 1 asks for a memory BIST run (see Memory BIST), and the write is
+   refused with ``pslverr`` when the run is. A refused write changes nothing,
+   ``COMMIT`` included. It reads 0.
 
 ``STATUS``
    ``BUSY`` is high while the core holds any part of a picture: from its
@@ -575,11 +577,14 @@ Unused bits read zero and are ignored on write.
    configuration copy or a BIST run is in progress. ``CORE_RESET`` is high
    while the core is in reset. ``BIST_RUN``, ``BIST_DONE`` and ``BIST_FAIL``
    (any fail flag set) describe the last BIST run since the core's reset.
+   ``BIST_DONE`` and ``BIST_FAIL`` clear when a run starts.
    ``COPY_COUNT`` counts the configuration copies taken since ``presetn``,
    modulo 65,536. Every field of ``STATUS`` except ``COPY_COUNT`` is a
    synchronized copy of core state and lags it by up to three ``pclk``
    cycles. While the core is in reset, ``BUSY``, ``BIST_RUN``, ``BIST_DONE``
-   and ``BIST_FAIL`` read 0.
+   and ``BIST_FAIL`` read 0. For six ``pclk`` cycles after ``presetn`` is
+   released, they may read 0 whatever the core's state, because their
+   synchronizers restart from 0.
 
 ``BIST_RESULT``
    Bits 0 to 3 belong to ``u_pred_ram_0`` to ``u_pred_ram_3``, bits 4 to 9 to
