@@ -600,13 +600,16 @@ Configuration copy
 
 The core works on a copy of ``WIDTH`` and ``MODE`` that it takes at each
 picture start. When a beat with ``coef_mb_start`` and ``PIC_START`` reaches
-the core, it may already have been taken into the input buffer, but the core
-then takes no further beat and processes none until the copy is complete. It
-requests the copy through a synchronized request and acknowledge once
-everything of the previous picture has left the unit. The register file acknowledges only
-while ``COMMIT`` is set, and holds ``WIDTH`` and ``MODE`` stable from its
-acknowledge until the request is withdrawn. The copy then clears ``COMMIT``
-and increments ``COPY_COUNT``, and the core accepts the beat. A write to
+the core, it is taken into the input buffer, but the core then takes no
+further beat and processes none until the copy is complete. It requests the
+copy through a synchronized request and acknowledge once everything of the
+previous picture has left the unit. The register file acknowledges only while
+``COMMIT`` is set. At the edge that raises the acknowledge, it loads ``WIDTH``
+and ``MODE`` into copy registers, which ``presetn`` does not reset, and holds
+them stable until the request is withdrawn. The core takes its copy from these
+registers and then accepts the picture's next beat. ``COMMIT`` clears and
+``COPY_COUNT`` increments within four ``pclk`` cycles after the core has taken
+its copy, so the picture's next beat may be accepted first. A write to
 ``WIDTH`` or ``MODE`` that arrives while the acknowledge is up is held with
 ``pready`` low until the handshake has ended, and then applies to the
 picture after.
@@ -638,14 +641,20 @@ reset, and then completes normally.
    its contents. A configuration handshake that was in progress ends; if the
    register file had acknowledged, ``COMMIT`` is cleared and ``COPY_COUNT``
    incremented as though the copy had been taken, so software must set ``COMMIT`` again after a core reset
-   before the next picture can start. A BIST request that is waiting for the
-   core's answer is refused.
+   before the next picture can start. A BIST start that is waiting for the
+   core's answer ends as described in Memory BIST.
 
 ``presetn`` alone
    The registers return to their reset values and ``COMMIT`` is cleared. The
    core goes on with the picture in progress on its own copy. Its next picture
    start waits until software has written the registers and set ``COMMIT``.
-   An APB transfer in progress when ``presetn`` is asserted is abandoned.
+   If ``presetn`` is asserted after the register file has acknowledged a copy
+   and before the core has taken it, the picture either starts with the
+   settings committed before the reset or waits for the next ``COMMIT``, and
+   it never starts with reset values. When it starts, the copy is not counted
+   in ``COPY_COUNT``, and ``COMMIT`` stays as software leaves it after the
+   reset. An APB transfer in progress when ``presetn`` is asserted is
+   abandoned.
 
 The state after power-up is that after both resets.
 
@@ -660,10 +669,14 @@ SRAMs at once. The transfer completes only when the answer is known:
 * otherwise the request crosses to the core, ``pready`` stays low, and the
   core decides in one cycle: if it is idle (nothing of a picture held, no
   configuration copy in progress) and takes no coefficient beat in that
-  cycle, it lowers ``coef_ready`` and grants; if not, it refuses. The
-  transfer then completes with ``pslverr`` low for a grant and high for a
-  refusal, about six ``pclk`` cycles after it began;
-* a core reset while the transfer waits refuses it.
+  cycle, it lowers ``coef_ready`` and grants; if not, it refuses. A
+  ``PIC_START`` beat taken into the input buffer counts as a picture held.
+  The transfer then completes with ``pslverr`` low for a grant and high for a
+  refusal, about six ``pclk`` cycles after it began.
+
+A core reset that reaches the core before its answer reaches the register
+file refuses the start. A later one may let the transfer complete as granted,
+and it ends the run as any core reset does.
 
 While the BIST runs, ``coef_ready`` and ``smp_valid`` are low and
 ``BIST_RUN`` is set. The run takes 10 accesses per word (2,560 cycles) plus
@@ -709,5 +722,6 @@ Where requests meet
        flushed (8 beats a column) while the link stays stalled, and ``BUSY``
        falls once the last flush beat has been taken.
    * - Configuration copy and flush
-     - The next picture's first beat is accepted only after the flush of the
-       previous picture has been read out of the SRAMs and the copy taken.
+     - The next picture's ``PIC_START`` beat is taken into the input buffer at
+       once. Its next beat is accepted only after the flush of the previous
+       picture has been read out of the SRAMs and the copy taken.
