@@ -276,8 +276,11 @@ Cb and block 5 is Cr. Every block is sent as one or more beats with the same
 ``coef_block``, and its last beat has ``coef_block_end`` high. A block with
 no coded coefficient is a single beat with ``coef_slots`` = 0. Within a
 block, positions must rise strictly from slot to slot and beat to beat, and
-every position that is not sent is zero. For an intra block, position 0 is
-the DC differential. ``coef_mb_start`` is high on the first beat of each
+every position that is not sent is zero. For an intra block, the DC
+differential is the level of position 0 in the first beat of the block that
+carries a slot. Beats with no slot ahead of that beat are legal, and a block
+whose first beat with a slot does not start with position 0 has a DC
+differential of 0. ``coef_mb_start`` is high on the first beat of each
 macroblock, and ``coef_header`` is read only in that beat.
 
 A fully coded macroblock is 384 coefficients in 192 beats, which is the rate

@@ -375,8 +375,8 @@ A macroblock is smoothable when it is intra, its ``OVERLAP`` is set and
      - columns 6, 7 | 8, 9 of lines 0 to 15
      - the macroblock is smoothable
    * - vertical, between macroblocks
-     - columns 14, 15 of the left macroblock | 0, 1 of the right one, every
-       luma and chroma line
+     - columns 14, 15 of the left macroblock | 0, 1 of the right one (chroma
+       columns 6, 7 | 0, 1), every luma and chroma line
      - both are smoothable
    * - horizontal, inside the luma
      - lines 6, 7 | 8, 9 of columns 0 to 15
