@@ -677,7 +677,7 @@ SRAMs at once. The transfer completes only when the answer is known:
   The transfer then completes with ``pslverr`` low for a grant and high for a
   refusal, about six ``pclk`` cycles after it began.
 
-A core reset that reaches the core before its answer reaches the register
+A core reset that reaches the core before the answer reaches the register
 file refuses the start. A later one may let the transfer complete as granted,
 and it ends the run as any core reset does.
 
