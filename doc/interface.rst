@@ -160,7 +160,7 @@ unless the table says otherwise.
      - 1
      - 
      - south
-     - APB clock, 50 MHz, asynchronous to ``clk_core``
+     - APB clock, any frequency up to 50 MHz, in any phase to ``clk_core``
    * - ``presetn``
      - in
      - 1
@@ -196,13 +196,15 @@ unless the table says otherwise.
      - 1
      - ``pclk``
      - south
-     - transfer completes
+     - transfer completes, decoded from ``penable`` in the access phase, not
+       registered
    * - ``pslverr``
      - out
      - 1
      - ``pclk``
      - south
-     - transfer refused, valid with ``pready``
+     - transfer refused, valid with ``pready``, decoded from ``penable`` in
+       the access phase, not registered
    * - ``test_mode``
      - in
      - 1
@@ -227,6 +229,10 @@ unless the table says otherwise.
      - shift clock
      - south
      - scan chain outputs; tied low in the RTL, driven after scan insertion
+
+APB3 allows ``pready`` and ``pslverr`` to follow ``penable`` in the same
+cycle, and the path is timed within the APB input and output delays (see the
+specification, section Budgets).
 
 ``test_mode`` and ``scan_en`` must be low in functional operation. The RTL
 reads ``test_mode`` at the clock gates and reset synchronizers only, and
@@ -270,8 +276,11 @@ Cb and block 5 is Cr. Every block is sent as one or more beats with the same
 ``coef_block``, and its last beat has ``coef_block_end`` high. A block with
 no coded coefficient is a single beat with ``coef_slots`` = 0. Within a
 block, positions must rise strictly from slot to slot and beat to beat, and
-every position that is not sent is zero. For an intra block, position 0 is
-the DC differential. ``coef_mb_start`` is high on the first beat of each
+every position that is not sent is zero. For an intra block, the DC
+differential is the level of position 0 in the first beat of the block that
+carries a slot. Beats with no slot ahead of that beat are legal, and a block
+whose first beat with a slot does not start with position 0 has a DC
+differential of 0. ``coef_mb_start`` is high on the first beat of each
 macroblock, and ``coef_header`` is read only in that beat.
 
 A fully coded macroblock is 384 coefficients in 192 beats, which is the rate
@@ -408,22 +417,74 @@ if its last macroblock had carried ``PIC_LAST``.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-Let B_k be the number of beats of block k of a macroblock, and R be 8 with
-``TRANSFORM_POINTS`` = 8 and 16 with 4 (the cycles the transform needs for one
-block). The inverse-scan buffer holds two blocks, so a block can be written
-while the one before it is read out, and each block occupies the link for at
-least R cycles. With ``smp_ready`` high and a beat offered in every cycle, the
-first beats of successive macroblocks of one picture are therefore accepted at
-a mean interval of at most max(the sum over k of max(B_k, R), S) + 2
-cycles, averaged over any eight or more consecutive macroblocks away from the
-start and end of a picture. S is 0 with ``MODE.HSMOOTH`` clear and 97 with it
-set, because the horizontal edges are smoothed in a pass of their own. That is
-192 cycles for a fully coded macroblock, and 48 (or 96) for one with only DC
-coefficients. A stream of fully coded macroblocks is therefore accepted without a
-stall. The picture start and the flush stall the link as described below.
-The first sample of a macroblock group leaves within 400 cycles after the
-last beat of the macroblock to its right has been accepted (of that
-macroblock itself, in the last column).
+The rate at which macroblocks are accepted is set by the inverse-scan buffer,
+which holds two blocks, and by the transform, which reads a block out of it in
+R cycles. R is 8 with ``TRANSFORM_POINTS`` = 8 and 16 with 4. Block k of a
+macroblock (k = 0 to 5) is read out once the block before it has been read out
+and once it is ready, L_k cycles after its first beat has been written:
+
+* L_k is the larger of B_k, the number of beats of the block, and 4 + e_k,
+  where e_k is the number of beats of an intra block ahead of its first beat
+  with a slot (0 for an inter block, or when the first beat carries one). The
+  four cycles are those of the DC loop.
+* For block 0 of an intra macroblock, L_0 is at least 12, or 18 with
+  ``ACPRED``, because its DC prediction waits until the neighbors of the
+  macroblock have been rescaled, which starts when the header reaches the
+  predictor.
+
+A macroblock then takes at most
+
+::
+
+   T = max(sum over k of max(L_k, R) + J, S)
+
+cycles. A buffer takes its next block one cycle after the readout of the
+previous one has ended, which costs a cycle when a block with L_k of R or
+more follows one with L of R or less. J counts these blocks, at most three a
+macroblock, and block 0 follows block 5 of the macroblock before. S is 0 with
+``MODE.HSMOOTH`` clear and 97 with it set, because the horizontal edges are
+smoothed in a pass of their own.
+
+With ``smp_ready`` high and a beat offered in every cycle, the interval
+between the acceptance of the first beats of macroblocks m and m + n of one
+picture is at most the sum of T over macroblocks m to m + n - 1 plus 3R
+cycles, away from the start and end of the picture. The 3R allows for the
+short blocks that the link input and the inverse-scan buffer can hold ahead
+of the readout, which let a single interval exceed its T. The picture start
+and the flush stall the link as described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macroblock
+     - T at 8 points
+     - T at 4 points
+   * - fully coded, 32 beats a block
+     - 192
+     - 192
+   * - 8 beats a block, inter
+     - 51
+     - 96
+   * - 8 beats a block, intra
+     - 55
+     - 96
+   * - 8 beats a block, intra with ``ACPRED``
+     - 61
+     - 99
+   * - only DC coefficients, inter
+     - 48
+     - 96
+   * - only DC coefficients, intra
+     - 53
+     - 96
+   * - only DC coefficients, intra with ``ACPRED``
+     - 59
+     - 99
+
+A fully coded macroblock takes one cycle for each of its 192 beats, so a
+stream of them is accepted without a stall. The first sample of a macroblock
+group leaves within 400 cycles after the last beat of the macroblock to its
+right has been accepted (of that macroblock itself, in the last column).
 
 Fetch bus
 ---------
@@ -492,8 +553,8 @@ Unused bits read zero and are ignored on write.
 
 ``WIDTH``
    The width of the next picture in pixels, a multiple of 16 from 16 to 2,048.
-   A write of any other value is refused with ``pslverr`` and leaves the
-   register unchanged.
+   Bits 31:12 are ignored. A write is refused with ``pslverr`` when bits 11:0
+   are not a legal width, and it then leaves the register unchanged.
 
 ``MODE``
    ``OVERLAP_EN`` allows overlap smoothing where the header's ``OVERLAP``
@@ -509,7 +570,9 @@ Unused bits read zero and are ignored on write.
    until ``COMMIT`` is set (see Configuration copy).
 
 ``CTRL.BIST_START``
-   Writing 1 asks for a memory BIST run (see Memory BIST). It reads 0.
+   Writing 1 asks for a memory BIST run (see Memory BIST), and the write is
+   refused with ``pslverr`` when the run is. A refused write changes nothing,
+   ``COMMIT`` included. It reads 0.
 
 ``STATUS``
    ``BUSY`` is high while the core holds any part of a picture: from its
@@ -517,11 +580,14 @@ Unused bits read zero and are ignored on write.
    configuration copy or a BIST run is in progress. ``CORE_RESET`` is high
    while the core is in reset. ``BIST_RUN``, ``BIST_DONE`` and ``BIST_FAIL``
    (any fail flag set) describe the last BIST run since the core's reset.
+   ``BIST_DONE`` and ``BIST_FAIL`` clear when a run starts.
    ``COPY_COUNT`` counts the configuration copies taken since ``presetn``,
    modulo 65,536. Every field of ``STATUS`` except ``COPY_COUNT`` is a
    synchronized copy of core state and lags it by up to three ``pclk``
    cycles. While the core is in reset, ``BUSY``, ``BIST_RUN``, ``BIST_DONE``
-   and ``BIST_FAIL`` read 0.
+   and ``BIST_FAIL`` read 0. For six ``pclk`` cycles after ``presetn`` is
+   released, they may read 0 whatever the core's state, because their
+   synchronizers restart from 0.
 
 ``BIST_RESULT``
    Bits 0 to 3 belong to ``u_pred_ram_0`` to ``u_pred_ram_3``, bits 4 to 9 to
@@ -537,13 +603,16 @@ Configuration copy
 
 The core works on a copy of ``WIDTH`` and ``MODE`` that it takes at each
 picture start. When a beat with ``coef_mb_start`` and ``PIC_START`` reaches
-the core, it may already have been taken into the input buffer, but the core
-then takes no further beat and processes none until the copy is complete. It
-requests the copy through a synchronized request and acknowledge once
-everything of the previous picture has left the unit. The register file acknowledges only
-while ``COMMIT`` is set, and holds ``WIDTH`` and ``MODE`` stable from its
-acknowledge until the request is withdrawn. The copy then clears ``COMMIT``
-and increments ``COPY_COUNT``, and the core accepts the beat. A write to
+the core, it is taken into the input buffer, but the core then takes no
+further beat and processes none until the copy is complete. It requests the
+copy through a synchronized request and acknowledge once everything of the
+previous picture has left the unit. The register file acknowledges only while
+``COMMIT`` is set. At the edge that raises the acknowledge, it loads ``WIDTH``
+and ``MODE`` into copy registers, which ``presetn`` does not reset, and holds
+them stable until the request is withdrawn. The core takes its copy from these
+registers and then accepts the picture's next beat. ``COMMIT`` clears and
+``COPY_COUNT`` increments within four ``pclk`` cycles after the core has taken
+its copy, so the picture's next beat may be accepted first. A write to
 ``WIDTH`` or ``MODE`` that arrives while the acknowledge is up is held with
 ``pready`` low until the handshake has ended, and then applies to the
 picture after.
@@ -575,14 +644,20 @@ reset, and then completes normally.
    its contents. A configuration handshake that was in progress ends; if the
    register file had acknowledged, ``COMMIT`` is cleared and ``COPY_COUNT``
    incremented as though the copy had been taken, so software must set ``COMMIT`` again after a core reset
-   before the next picture can start. A BIST request that is waiting for the
-   core's answer is refused.
+   before the next picture can start. A BIST start that is waiting for the
+   core's answer ends as described in Memory BIST.
 
 ``presetn`` alone
    The registers return to their reset values and ``COMMIT`` is cleared. The
    core goes on with the picture in progress on its own copy. Its next picture
    start waits until software has written the registers and set ``COMMIT``.
-   An APB transfer in progress when ``presetn`` is asserted is abandoned.
+   If ``presetn`` is asserted after the register file has acknowledged a copy
+   and before the core has taken it, the picture either starts with the
+   settings committed before the reset or waits for the next ``COMMIT``, and
+   it never starts with reset values. When it starts, the copy is not counted
+   in ``COPY_COUNT``, and ``COMMIT`` stays as software leaves it after the
+   reset. An APB transfer in progress when ``presetn`` is asserted is
+   abandoned.
 
 The state after power-up is that after both resets.
 
@@ -597,10 +672,14 @@ SRAMs at once. The transfer completes only when the answer is known:
 * otherwise the request crosses to the core, ``pready`` stays low, and the
   core decides in one cycle: if it is idle (nothing of a picture held, no
   configuration copy in progress) and takes no coefficient beat in that
-  cycle, it lowers ``coef_ready`` and grants; if not, it refuses. The
-  transfer then completes with ``pslverr`` low for a grant and high for a
-  refusal, about six ``pclk`` cycles after it began;
-* a core reset while the transfer waits refuses it.
+  cycle, it lowers ``coef_ready`` and grants; if not, it refuses. A
+  ``PIC_START`` beat taken into the input buffer counts as a picture held.
+  The transfer then completes with ``pslverr`` low for a grant and high for a
+  refusal, about six ``pclk`` cycles after it began.
+
+A core reset that reaches the core before the answer reaches the register
+file refuses the start. A later one may let the transfer complete as granted,
+and it ends the run as any core reset does.
 
 While the BIST runs, ``coef_ready`` and ``smp_valid`` are low and
 ``BIST_RUN`` is set. The run takes 10 accesses per word (2,560 cycles) plus
@@ -646,5 +725,6 @@ Where requests meet
        flushed (8 beats a column) while the link stays stalled, and ``BUSY``
        falls once the last flush beat has been taken.
    * - Configuration copy and flush
-     - The next picture's first beat is accepted only after the flush of the
-       previous picture has been read out of the SRAMs and the copy taken.
+     - The next picture's ``PIC_START`` beat is taken into the input buffer at
+       once. Its next beat is accepted only after the flush of the previous
+       picture has been read out of the SRAMs and the copy taken.
