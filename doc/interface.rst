@@ -450,7 +450,9 @@ between the acceptance of the first beats of macroblocks m and m + n of one
 picture is at most the sum of T over macroblocks m to m + n - 1 plus 3R
 cycles, away from the start and end of the picture. The 3R allows for the
 short blocks that the link input and the inverse-scan buffer can hold ahead
-of the readout, which let a single interval exceed its T. The picture start
+of the readout, which let a single interval exceed its T. This term is set
+from simulation rather than derived: the largest excess measured over random
+mixes of block sizes was 3R - 4. The picture start
 and the flush stall the link as described below.
 
 .. list-table::
