@@ -136,6 +136,14 @@ The end-of-picture token follows the last row of a picture's last macroblock.
 picture start that finds the previous picture still open. The smoother
 flushes the held lines when the token reaches it.
 
+The link input numbers the blocks itself from the block ends and does not
+read ``coef_block``, so every later unit sees blocks 0 to 5, each ended, in
+every macroblock, even of a stream that breaks the framing. A macroblock
+start that arrives before block 5 of the open macroblock has ended is held
+while the link input sends one empty, ended block for each block still
+missing. A beat that arrives after a macroblock's last block end and before
+the next macroblock start is dropped.
+
 The core control in ``irec_coef_in`` accepts a picture's first beat only when
 everything after it is empty (``back_idle``), then requests the
 configuration copy. The copy is held in ``irec_coef_in`` and read by every
@@ -511,17 +519,17 @@ while a synchronized handshake says so:
      - synchronizer
    * - ``WIDTH`` and ``MODE`` values
      - APB
-     - held by the acknowledge
+     - copy registers loaded as the acknowledge rises, with no reset, read
+       on the synchronized acknowledge
    * - BIST request, answer and grant
      - APB, core
-     - synchronizer for the request and the answer; the grant is held with
-       the answer
+     - synchronizer each; the grant settles a cycle before the answer rises
    * - busy, BIST run, done, fail, core in reset
      - core
      - synchronizer each
    * - BIST fail flags
      - core
-     - held once BIST done is set
+     - synchronizer each; every flag settles a cycle before done rises
 
 Each crossing has a ``set_max_delay`` of 7.5 ns with hold removed.
 
