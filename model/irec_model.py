@@ -22,7 +22,7 @@ def sat10(value):
 class Macroblock:
     def __init__(self, mquant=1, halfqp=0, nonuniform=0, intra=0, fieldtx=0,
                  acpred=0, overlap=0, pic_start=0, pic_last=0, ttblk=None,
-                 blocks=None):
+                 blocks=None, splits=None):
         self.mquant = mquant
         self.halfqp = halfqp
         self.nonuniform = nonuniform
@@ -35,6 +35,9 @@ class Macroblock:
         self.ttblk = list(ttblk) if ttblk is not None else [0] * 6
         self.blocks = ([list(block) for block in blocks] if blocks is not None
                        else [[] for _ in range(6)])
+        self.splits = ([None if split is None else list(split)
+                        for split in splits] if splits is not None
+                       else [None] * 6)
 
     def __repr__(self):
         flags = ["halfqp", "nonuniform", "intra", "fieldtx", "acpred",
@@ -86,20 +89,44 @@ def slot_word(position, level):
     return ((level & 0xFFF) << 6) | (position & 63)
 
 
+def default_split(count):
+    """Slots of each beat of a block: pairs, then a single if one is left."""
+    return [2] * (count // 2) + [1] * (count % 2) or [0]
+
+
+def check_split(split, count):
+    if not split or any(slots not in (0, 1, 2) for slots in split):
+        raise ValueError(f"bad beat split {split}")
+    if sum(split) != count:
+        raise ValueError(f"beat split {split} does not carry {count} "
+                         f"coefficients")
+
+
 def link_beats(mb):
+    """Beats of a macroblock, each block split as mb.splits gives or in pairs.
+
+    A split lists the slot count of every beat of the block, so a 0 is an
+    empty beat. The output of the unit does not depend on the split.
+    """
     check_macroblock(mb)
     beats = []
     for number, block in enumerate(mb.blocks):
-        pairs = [block[i:i + 2] for i in range(0, len(block), 2)] or [[]]
-        for index, pair in enumerate(pairs):
+        split = mb.splits[number]
+        if split is None:
+            split = default_split(len(block))
+        check_split(split, len(block))
+        first = 0
+        for index, slots in enumerate(split):
             data = 0
-            for slot, (position, level) in enumerate(pair):
+            for slot, (position, level) in enumerate(
+                    block[first:first + slots]):
                 data |= slot_word(position, level) << (18 * slot)
+            first += slots
             beats.append({
-                "slots": len(pair),
+                "slots": slots,
                 "data": data,
                 "block": number,
-                "block_end": int(index == len(pairs) - 1),
+                "block_end": int(index == len(split) - 1),
                 "mb_start": int(not beats),
                 "header": 0 if beats else header_word(mb),
             })

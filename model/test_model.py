@@ -75,6 +75,27 @@ def test_link():
                 (word & 63, level - 4096 if level >= 2048 else level))
     check("full rebuilt", rebuilt, full.blocks)
 
+    # Split blocks with empty beats
+    mb = Macroblock(mquant=6, intra=1,
+                    blocks=[[(0, 20), (17, 13), (20, -5)]] + [[]] * 5,
+                    splits=[[0, 2, 1], [0, 0], None, None, None, None])
+    beats = link_beats(mb)
+    check("split slots", [beat["slots"] for beat in beats],
+          [0, 2, 1, 0, 0, 0, 0, 0, 0])
+    check("split framing", [(beat["block"], beat["block_end"],
+                             beat["mb_start"]) for beat in beats[:5]],
+          [(0, 0, 1), (0, 0, 0), (0, 1, 0), (1, 0, 0), (1, 1, 0)])
+    check("split header", (beats[0]["header"], beats[0]["data"]),
+          (header_word(mb), 0))
+    check("split data", beats[2]["data"], ((-5) & 0xFFF) << 6 | 20)
+    for splits in ([[2, 2]] + [None] * 5, [[3]] + [None] * 5, [[]] * 6):
+        mb.splits = splits
+        try:
+            link_beats(mb)
+            check(f"rejected split {splits[0]}", "accepted", "ValueError")
+        except ValueError:
+            pass
+
     # Reject broken framing
     for blocks in ([[(3, 1), (3, 2)]] + [[]] * 5, [[(64, 1)]] + [[]] * 5,
                    [[(0, 2048)]] + [[]] * 5):
