@@ -181,12 +181,14 @@ Let m be ``MQUANT`` (0 taken as 1) and h be ``HALFQP`` of the macroblock.
 * Step of the AC coefficients: dq = 2m + h.
 * Step of the intra DC: dcstep = 2m for m of 1 or 2, 8 for m of 3 or 4,
   and m / 2 + 6 (integer division) for m of 5 and more.
+* Step of the AC predictors: acstep = 2m + h - 1.
 * Reciprocal: recip(s) = (262144 + s / 2) / s, in integers, for s from 1 to
   63.
 * Rescaling of a value v from a neighbor's step s_n to the current step s_c:
   v when s_n = s_c, else sat12((v * s_n * recip(s_c) + 131072) >> 18).
 
-DC values rescale with dcstep, AC values with dq.
+DC values rescale with dcstep and AC values with acstep, as in SMPTE 421M.
+Dequantization uses dq.
 
 Scan orders
 ~~~~~~~~~~~
@@ -273,8 +275,9 @@ A neighbor is available when it lies in the picture and its macroblock is
 intra. An unavailable neighbor has DC 0 and AC values 0. The neighbors' DC
 values are first rescaled from their macroblock's dcstep to the current one.
 
-* With A and C available: the block is predicted from the top when
-  ``|C - B| <= |B - A|``, and from the left otherwise.
+* With A and C available: the block is predicted from the left when
+  ``|A - B| <= |B - C|``, and from the top otherwise. A tie therefore goes
+  to the left, as in SMPTE 421M.
 * With only A available: from the top. With only C, or with neither: from
   the left.
 
@@ -294,8 +297,8 @@ When ``ACPRED`` is set, the first row (raster places (0, 1) to (0, 7)) of a
 block predicted from the top gets the top neighbor's first-row AC values
 added, and the first column ((1, 0) to (7, 0)) of a block predicted from the
 left gets the left neighbor's first-column AC values. The neighbor's values
-are rescaled from its dq to the current dq, and each sum is saturated with
-sat12. The unit keeps, for every intra block, its reconstructed quantized DC,
+are rescaled from its acstep to the current acstep, and each sum is
+saturated with sat12. The unit keeps, for every intra block, its reconstructed quantized DC,
 first row and first column (after prediction), and its macroblock's m and h.
 An inter macroblock leaves its blocks unavailable.
 

@@ -143,6 +143,10 @@ def ac_step(m, h):
     return 2 * m + (1 if h else 0)
 
 
+def ac_rescale_step(m, h):
+    return ac_step(m, h) - 1
+
+
 def dc_step(m):
     if m <= 2:
         return 2 * m
@@ -275,9 +279,9 @@ NEIGHBORS = [
 def prediction_direction(dc_top, dc_corner, dc_left, top_available,
                          left_available):
     if top_available and left_available:
-        if abs(dc_left - dc_corner) <= abs(dc_corner - dc_top):
-            return "top"
-        return "left"
+        if abs(dc_top - dc_corner) <= abs(dc_corner - dc_left):
+            return "left"
+        return "top"
     return "top" if top_available else "left"
 
 
@@ -296,7 +300,7 @@ def predict_macroblock(mb, left=None, above=None, above_left=None):
 
     m = quantizer(mb.mquant)
     h = 1 if mb.halfqp else 0
-    step = ac_step(m, h)
+    step = ac_rescale_step(m, h)
     dcstep = dc_step(m)
     own = []
     sources = {"left": left, "above": above, "above_left": above_left,
@@ -325,12 +329,12 @@ def predict_macroblock(mb, left=None, above=None, above_left=None):
 
         # Add AC predictor
         if mb.acpred and direction == "top" and top:
-            neighbor_step = ac_step(top.m, top.h)
+            neighbor_step = ac_rescale_step(top.m, top.h)
             for j in range(1, 8):
                 value = rescale(top.first_row[j - 1], neighbor_step, step)
                 raster[0][j] = sat12(raster[0][j] + value)
         if mb.acpred and direction == "left" and side:
-            neighbor_step = ac_step(side.m, side.h)
+            neighbor_step = ac_rescale_step(side.m, side.h)
             for i in range(1, 8):
                 value = rescale(side.first_column[i - 1], neighbor_step, step)
                 raster[i][0] = sat12(raster[i][0] + value)

@@ -5,7 +5,8 @@ import sys
 import time
 
 from irec_model import (
-    BlockState, Macroblock, T4, T8, ac_step, check_macroblock, dc_step,
+    BlockState, Macroblock, T4, T8, ac_rescale_step, ac_step,
+    check_macroblock, dc_step,
     decode, dequantize, dequantize_block, header_word, inverse_scan,
     inverse_transform, line_tag, link_beats, overlap_filter, pack_samples,
     parse_header, predict_macroblock, prediction_direction,
@@ -147,6 +148,10 @@ def test_quantizer():
     check("dcstep", [dc_step(m) for m in (1, 2, 3, 4, 5, 6, 7, 31)],
           [2, 4, 8, 8, 8, 9, 9, 21])
     check("dq", (ac_step(5, 1), ac_step(31, 1), ac_step(1, 0)), (11, 63, 2))
+    check("AC rescale step", (ac_rescale_step(4, 0), ac_rescale_step(9, 0),
+                              ac_rescale_step(1, 0), ac_rescale_step(31, 1)),
+          (7, 17, 1, 62))
+    check("rescale AC 300 from 7 to 17", rescale(300, 7, 17), 124)
     check("recip", (reciprocal(1), reciprocal(3), reciprocal(8),
                     reciprocal(10), reciprocal(63)),
           (262144, 87381, 32768, 26214, 4161))
@@ -178,10 +183,12 @@ def flat_state(dc, m=1, h=0, first_row=None, first_column=None):
 
 def test_prediction():
     section("DC direction and AC prediction")
-    check("tie goes to top", prediction_direction(10, 20, 30, True, True),
-          "top")
-    check("left when C-B larger", prediction_direction(20, 20, 31, True, True),
+    check("tie goes left", prediction_direction(10, 20, 30, True, True),
           "left")
+    check("left when A-B smaller", prediction_direction(20, 20, 31, True, True),
+          "left")
+    check("top when A-B larger", prediction_direction(31, 20, 20, True, True),
+          "top")
     check("only A", prediction_direction(5, 0, 0, True, False), "top")
     check("only C", prediction_direction(0, 0, 5, False, True), "left")
     check("neither", prediction_direction(0, 0, 0, False, False), "left")
@@ -196,8 +203,8 @@ def test_prediction():
                                      [(0, 4)], [(0, 6)]])
     levels, directions, state = predict_macroblock(mb, left, above,
                                                    above_left)
-    # Block 0: |20-100| > |100-100| so left, DC 20+5
-    # Block 1: |25-100| > |100-30| so left, DC 25+1
+    # Block 0: |100-100| <= |100-20| so left, DC 20+5
+    # Block 1: |30-100| <= |100-25| so left, DC 25+1
     # Block 2: A 25, B 20, C 20 gives top, DC 25+2
     # Block 3: A 26, B 25, C 27 gives left, DC 27+3
     # Blocks 4 and 5: A 0, B 100, C 20 gives top, DC 0+4 and 0+6
@@ -213,14 +220,15 @@ def test_prediction():
     check("rescaled DC", (directions[0], levels[0][0][0]), ("left", 9))
 
     # Add the top neighbor's first row, scanned horizontally
+    # Steps 3 and 7: 16 * 3 / 7 rounds to 7, and 3 * 3 / 7 to 1.
     above = [flat_state(0, m=2, first_row=[16, -16, 3, 0, 0, 0, 0])
              for _ in range(6)]
     mb = Macroblock(mquant=4, intra=1, acpred=1,
                     blocks=[[(1, 1), (3, 5)]] + [[]] * 5)
     levels, directions, state = predict_macroblock(mb, None, above, None)
     check("AC top direction", directions[0], "top")
-    check("AC top row", levels[0][0][:5], [0, 9, -8, 2 + 5, 0])
-    check("AC top state", state[0].first_row, [9, -8, 7, 0, 0, 0, 0])
+    check("AC top row", levels[0][0][:5], [0, 1 + 7, -7, 1 + 5, 0])
+    check("AC top state", state[0].first_row, [8, -7, 6, 0, 0, 0, 0])
 
     # Add the left neighbor's first column, scanned vertically
     left = [flat_state(0, m=4, first_column=[1, 2, 3, 4, 5, 6, 7])
@@ -240,6 +248,24 @@ def test_prediction():
         mbs[0].intra = left_intra
         beats = decode([{"width": 32, "overlap_en": 0, "mbs": mbs}])
         check(f"left intra={left_intra}", samples_of(beats[40][0]), expected)
+
+    # Take the left predictor on a tie (block 3: A 10, B 0, C -10)
+    mb = Macroblock(mquant=4, intra=1, pic_start=1, pic_last=1,
+                    blocks=[[], [(0, 10)], [(0, -10)], [], [], []])
+    lines = group_lines(decode([{"width": 16, "overlap_en": 0,
+                                 "mbs": [mb]}]))
+    check("tie block 1", lines[(0, 0, 1)], [139] * 8)
+    check("tie block 3", lines[(0, 8, 1)], [117] * 8)
+
+    # Rescale a first row from step 7 to step 17
+    ac = list(zip(range(1, 8), [300, -250, 200, -150, 100, -60, 40]))
+    blocks = [[], [(0, 10)] + ac, [], [], [(0, 25)] + ac, [(0, 30)] + ac]
+    mbs = [Macroblock(mquant=4, intra=1, acpred=1, pic_start=1,
+                      blocks=blocks),
+           Macroblock(mquant=9, intra=1, acpred=1, pic_last=1)]
+    beats = decode([{"width": 32, "overlap_en": 0, "mbs": mbs}])
+    check("AC rescale line 6", group_lines(beats[40:80])[(0, 6, 0)],
+          [128] * 8)
 
     # Use field order for intra FIELDTX luma only
     mb = Macroblock(intra=1, fieldtx=1, blocks=[[(1, 9)]] * 6)
