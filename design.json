@@ -53,17 +53,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=power_virus",
-      "+test=inter_sizes",
+      "+test=inter_sizes,pred_quant",
       "+test=overlap_mix",
-      "+test=pred_quant",
-      "+test=dc_rate",
+      "+test=dc_rate,narrow",
       "+test=stalls",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_copy_reset,apb_reset",
       "+test=config",
       "+test=bist +sram_fault=u_pred_ram_1,u_pred_ram_2,u_ovl_ram_0,u_ovl_ram_3,u_ovl_ram_5 +sram_fault_run=2",
-      "+test=narrow",
-      "+test=bist +sram_fault=u_pred_ram_0,u_pred_ram_3,u_ovl_ram_1,u_ovl_ram_2,u_ovl_ram_4 +sram_fault_run=1"
+      "+test=bist +sram_fault=u_pred_ram_0,u_pred_ram_3,u_ovl_ram_1,u_ovl_ram_2,u_ovl_ram_4 +sram_fault_run=1",
+      "+test=dc_tie,ac_rescale,empty_beats",
+      "+test=broken_framing,random_stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,6 +17,8 @@ module irec_tb;
   localparam int MB_DEPTH = 1024;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int POLL_LIMIT = 2000;
+  localparam int LINK_STOP_LIMIT = 5000;
+  localparam int QUIET_CYCLES = 1000;
 
   localparam int VIRUS_MBS = 360;
   localparam int VIRUS_MB_BEATS = 192;
@@ -87,6 +89,7 @@ module irec_tb;
 
   // Verdict
   longint cycle = 0;
+  longint test_cycle = 0;
   string test_name = "power_virus";
   bit finished = 1'b0;
 
@@ -114,6 +117,8 @@ module irec_tb;
   int picture_sample [PICTURE_DEPTH + 1];
   int picture_width [PICTURE_DEPTH];
   logic [31:0] picture_mode [PICTURE_DEPTH];
+  bit picture_free [PICTURE_DEPTH];
+  bit picture_spare [PICTURE_DEPTH];
   bit procedural = 1'b0;
 
   task automatic load_case();
@@ -142,6 +147,8 @@ module irec_tb;
       picture_sample[picture_count] = int'(picture_words[picture_count][39:20]);
       picture_width[picture_count] = int'(picture_words[picture_count][11:0]);
       picture_mode[picture_count] = {30'd0, picture_words[picture_count][17:16]};
+      picture_free[picture_count] = picture_words[picture_count][18];
+      picture_spare[picture_count] = picture_words[picture_count][19];
       picture_count++;
     end
     if (stim_count == 0 || expect_count == 0 || picture_count == 0)
@@ -211,6 +218,10 @@ module irec_tb;
   int mb_taken = 0;
   longint mb_time [MB_DEPTH];
   int link_stall_cycles = 0;
+  int starts_taken = 0;
+  longint start_cycle = 0;
+  int ready_low_cycles = 0;
+  int link_stop_limit = 0;
 
   // Sample link state
   int expect_next = 0;
@@ -222,6 +233,15 @@ module irec_tb;
   logic [15:0] held_tag;
   int held_seen = 0;
   int own_seen = 0;
+  bit samples_free = 1'b0;
+  int free_samples = 0;
+  longint last_sample_cycle = 0;
+  bit trial_mode = 1'b0;
+  int trial_beats = 0;
+  int trial_length = 0;
+  bit trial_wide = 1'b0;
+  bit trial_narrow = 1'b0;
+  string trial_text = "";
 
   // Reset and fetch state
   int release_edges = 1000;
@@ -249,11 +269,25 @@ module irec_tb;
         if (mb_taken < MB_DEPTH) mb_time[mb_taken] = cycle;
         mb_taken++;
       end
+      if (word[42] && word[55]) begin
+        start_cycle = cycle;
+        starts_taken++;
+      end
       beats_taken++;
       highest_taken = offer_index;
       offer_index = -1;
     end
     if (coef_valid && coef_ready !== 1'b1 && rst_core_n) link_stall_cycles++;
+
+    // Fail a link that stops accepting while the output flows
+    if (coef_valid && coef_ready !== 1'b1 && rst_core_n && smp_ready && bist_guard == 0) begin
+      ready_low_cycles++;
+      if (link_stop_limit > 0 && ready_low_cycles >= link_stop_limit)
+        fail($sformatf("coef_ready low for %0d cycles with beat %0d offered and smp_ready high", ready_low_cycles,
+                       offer_index));
+    end else begin
+      ready_low_cycles = 0;
+    end
 
     if (offer_index < 0) begin
       if (stim_next < stim_limit && (hold_access || gap_percent == 0 || $urandom_range(99) >= gap_percent)) begin
@@ -314,6 +348,36 @@ module irec_tb;
     overlap_checks++;
   endtask
 
+  function automatic string samples_text(input logic [79:0] data);
+    string text = "";
+
+    for (int k = 0; k < 8; k++) text = {text, $sformatf(" %0d", data[10 * k +: 10])};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  // Match a beat against the picture at either width
+  task automatic check_trial_beat();
+    logic [36:0] wide_word;
+    logic [36:0] narrow_word;
+    logic [79:0] wide_data;
+    logic [79:0] narrow_data;
+
+    if (trial_beats >= trial_length)
+      fail($sformatf("%s: unexpected sample beat %0d of the picture, tag %h", trial_text, trial_beats, smp_tag));
+    wide_word = expect_words[picture_sample[0] + trial_beats];
+    narrow_word = expect_words[picture_sample[1] + trial_beats];
+    wide_data = sample_values[wide_word[11:0]];
+    narrow_data = sample_values[narrow_word[11:0]];
+    if (smp_tag !== wide_word[35:20] || smp_data !== wide_data) trial_wide = 1'b0;
+    if (smp_tag !== narrow_word[35:20] || smp_data !== narrow_data) trial_narrow = 1'b0;
+    if (!trial_wide && !trial_narrow)
+      fail($sformatf("%s: beat %0d of the picture, tag %h (COLUMN %0d, LINE %0d, HELD %0d) samples %s, fits neither width %0d (tag %h, %s) nor width %0d (tag %h, %s)",
+                     trial_text, trial_beats, smp_tag, smp_tag[6:0], smp_tag[11:8], smp_tag[15], samples_text(smp_data),
+                     picture_width[0], wide_word[35:20], samples_text(wide_data), picture_width[1], narrow_word[35:20],
+                     samples_text(narrow_data)));
+    trial_beats++;
+  endtask
+
   // Compare and watch sample beats
   task automatic step_samples();
     logic [36:0] word;
@@ -327,14 +391,20 @@ module irec_tb;
     if (hold_armed && rst_core_n && (smp_valid !== 1'b1 || smp_data !== held_data || smp_tag !== held_tag))
       fail($sformatf("sample beat changed while smp_ready was low: tag %h data %h became valid %b tag %h data %h",
                      held_tag, held_data, smp_valid, smp_tag, smp_data));
-    if (smp_valid === 1'b1) begin
+    if (smp_valid === 1'b1 && !samples_free) begin
       if ($isunknown({smp_tag, smp_data})) fail("X on smp_tag or smp_data while smp_valid is high");
-      problem = tag_problem(smp_tag, picture_width[picture_of_sample(expect_next)] / 16);
+      number = trial_mode ? 0 : picture_of_sample(expect_next);
+      problem = tag_problem(smp_tag, picture_width[number] / 16);
       if (problem != "") fail($sformatf("illegal tag %h: %s", smp_tag, problem));
     end
     if (smp_valid === 1'b1 && !smp_ready) sample_stall_cycles++;
+    if (smp_valid === 1'b1 && smp_ready) last_sample_cycle = cycle;
 
-    if (smp_valid === 1'b1 && smp_ready) begin
+    if (smp_valid === 1'b1 && smp_ready && samples_free) begin
+      free_samples++;
+    end else if (smp_valid === 1'b1 && smp_ready && trial_mode) begin
+      check_trial_beat();
+    end else if (smp_valid === 1'b1 && smp_ready) begin
       if (expect_next >= expect_count)
         fail($sformatf("unexpected sample beat %0d: tag %h data %h", expect_next, smp_tag, smp_data));
       word = expect_words[expect_next];
@@ -346,8 +416,9 @@ module irec_tb;
         own_seen = 0;
       end
       if (smp_tag !== word[35:20] || smp_data !== want_data)
-        fail($sformatf("sample mismatch at beat %0d (picture %0d, beat %0d of it): expected tag %h data %h, seen tag %h data %h",
-                       expect_next, number, expect_next - picture_sample[number], word[35:20], want_data, smp_tag, smp_data));
+        fail($sformatf("sample mismatch at beat %0d (picture %0d, beat %0d of it): expected tag %h samples %s, seen tag %h samples %s",
+                       expect_next, number, expect_next - picture_sample[number], word[35:20], samples_text(want_data),
+                       smp_tag, samples_text(smp_data)));
       if (overlap_test) check_overlap_lines(smp_data, smp_tag);
       expect_next++;
       samples_taken++;
@@ -448,7 +519,7 @@ module irec_tb;
       step_samples();
       step_coefficients();
       step_ready();
-      if (cycle > watchdog_cycles)
+      if (cycle - test_cycle > watchdog_cycles)
         fail($sformatf("watchdog: %0d cycles, %0d of %0d beats taken, %0d of %0d samples", cycle, beats_taken,
                        stim_count, expect_next, expect_count));
     end
@@ -1253,6 +1324,216 @@ module irec_tb;
     finish_pictures();
   endtask
 
+  // APB reset between the copy request and the copy
+  // The picture is committed at width 64, presetn falls a given number of
+  // cycles after its start beat is taken, and width 32 is committed after the
+  // release. The picture must run at one of the two widths, never at the
+  // reset width.
+  task automatic apb_copy_trial(input int delay, input int length);
+    int first;
+
+    wait_status(0, 1'b0, "BUSY before a trial");
+    apb_write(ADDR_WIDTH, 32'(picture_width[0]));
+    apb_write(ADDR_MODE, picture_mode[0]);
+    apb_write(ADDR_CTRL, 32'h1);
+    trial_beats = 0;
+    trial_wide = 1'b1;
+    trial_narrow = 1'b1;
+    first = starts_taken;
+    stim_next = picture_beat[0];
+    stim_limit = picture_beat[1];
+
+    // Count cycles on the falling edge, after the bench has seen the take
+    while (starts_taken == first) @(negedge clk_core);
+    while (cycle < start_cycle + delay) @(negedge clk_core);
+    presetn = 1'b0;
+    trial_text = $sformatf("presetn %0d cycles after the picture start for %0d pclk cycles", delay, length);
+    repeat (length) @(posedge pclk);
+    #3.0;
+    presetn = 1'b1;
+    copies = 0;
+
+    // Program the other width once the register file is out of reset
+    repeat (3) @(posedge pclk);
+    apb_write(ADDR_WIDTH, 32'(picture_width[1]));
+    apb_write(ADDR_MODE, picture_mode[1]);
+    apb_write(ADDR_CTRL, 32'h1);
+    while (trial_beats < trial_length) @(posedge clk_core);
+    note($sformatf("%s: all %0d beats match width %0d", trial_text, trial_length,
+                   trial_wide ? picture_width[0] : picture_width[1]));
+  endtask
+
+  task automatic run_apb_copy_reset();
+    int wide = 0;
+    int narrow = 0;
+
+    ready_mode = READY_ALWAYS;
+    trial_mode = 1'b1;
+    trial_length = picture_sample[1] - picture_sample[0];
+    if (picture_sample[2] - picture_sample[1] != trial_length)
+      fail("the expectations at the two widths differ in length");
+    // Step one cycle at a time, which also moves presetn against pclk
+    for (int delay = 8; delay <= 24; delay++) begin
+      apb_copy_trial(delay, 1 + delay % 3);
+      if (trial_wide) wide++;
+      else narrow++;
+    end
+    wait_core(300);
+    wait_status(0, 1'b0, "BUSY after the last trial");
+    note($sformatf("%0d pictures at width %0d, %0d at width %0d", wide, picture_width[0], narrow, picture_width[1]));
+    if (wide == 0 || narrow == 0) fail("the presetn sweep did not straddle the configuration copy");
+  endtask
+
+  // Wait until no sample has left for a while
+  task automatic wait_quiet();
+    longint since = cycle;
+
+    do @(posedge clk_core); while (cycle - (last_sample_cycle > since ? last_sample_cycle : since) < QUIET_CYCLES);
+  endtask
+
+  task automatic wait_commit_taken();
+    logic [31:0] data;
+    int polls = 0;
+
+    apb_read(ADDR_CTRL, data);
+    while (data[0]) begin
+      polls++;
+      if (polls > POLL_LIMIT) fail("COMMIT never clears");
+      repeat (8) @(posedge pclk);
+      apb_read(ADDR_CTRL, data);
+    end
+  endtask
+
+  // Offer a stream, setting COMMIT for every picture start that waits for it
+  // A picture start that has waited 64 cycles gets COMMIT, and the link must
+  // move again before the next is set, so that no COMMIT is left over.
+  task automatic feed_stream(input int number);
+    logic [79:0] word;
+    logic [31:0] data;
+    int commits = 0;
+
+    stim_limit = picture_beat[number + 1];
+    while (highest_taken < stim_limit - 1) begin
+      @(posedge clk_core);
+      word = highest_taken >= 0 ? beat_word(highest_taken) : '0;
+      if (ready_low_cycles >= 64 && word[42] && word[55]) begin
+        apb_read(ADDR_CTRL, data);
+        if (!data[0]) begin
+          apb_write(ADDR_CTRL, 32'h1);
+          commits++;
+          while (ready_low_cycles != 0) @(posedge clk_core);
+        end
+      end
+    end
+    note($sformatf("stream of picture %0d taken: %0d beats, %0d commits, %0d free samples so far",
+                   number, picture_beat[number + 1] - picture_beat[number], commits, free_samples));
+  endtask
+
+  // Judge a picture that follows a broken stream
+  // Its start ends whatever the stream left open, so its samples are judged
+  // only once that flush has left and the start waits for COMMIT.
+  task automatic recover_picture(input int number);
+    link_stop_limit = 0;
+    stim_limit = picture_beat[number + 1];
+    wait_taken(picture_beat[number]);
+    wait_quiet();
+    if (highest_taken != picture_beat[number])
+      fail($sformatf("beats behind the start of picture %0d were taken without COMMIT", number));
+    samples_free = 1'b0;
+    expect_next = picture_sample[number];
+    configure(number);
+    wait_commit_taken();
+    link_stop_limit = LINK_STOP_LIMIT;
+    wait_samples(picture_sample[number + 1]);
+    note($sformatf("picture %0d after the broken stream matches the model", number));
+    samples_free = 1'b1;
+  endtask
+
+  // Broken framing or random streams, each followed by a judged picture
+  task automatic run_recovery();
+    logic [31:0] data;
+
+    ready_mode = READY_ALWAYS;
+    link_stop_limit = LINK_STOP_LIMIT;
+    samples_free = 1'b1;
+    configure(0);
+    for (int number = 0; number < picture_count; number++) begin
+      if (picture_free[number]) begin
+        feed_stream(number);
+      end else if (picture_spare[number]) begin
+        wait_quiet();
+        apb_read(ADDR_CTRL, data);
+        if (data[0]) begin
+          note("COMMIT left set by the stream, the spare picture takes it");
+          feed_stream(number);
+          wait_quiet();
+          apb_read(ADDR_CTRL, data);
+          if (data[0]) fail("COMMIT still set after the spare picture");
+        end
+        stim_next = picture_beat[number + 1];
+      end else begin
+        recover_picture(number);
+      end
+    end
+    samples_free = 1'b0;
+    wait_core(QUIET_CYCLES);
+    if (expect_next != expect_count) fail("extra sample beats after the last picture");
+    wait_status(0, 1'b0, "BUSY after the last picture");
+    note($sformatf("%0d free samples, %0d judged, link never stopped for %0d cycles", free_samples, samples_taken,
+                   LINK_STOP_LIMIT));
+  endtask
+
+  // Start a test from the bench state after power-up
+  task automatic reset_bench();
+    stim_limit = 0;
+    stim_next = 0;
+    offer_index = -1;
+    beats_taken = 0;
+    highest_taken = -1;
+    mb_taken = 0;
+    link_stall_cycles = 0;
+    starts_taken = 0;
+    ready_low_cycles = 0;
+    link_stop_limit = 0;
+    expect_next = 0;
+    samples_taken = 0;
+    sample_stall_cycles = 0;
+    sample_picture = 0;
+    held_seen = 0;
+    own_seen = 0;
+    samples_free = 1'b0;
+    free_samples = 0;
+    trial_mode = 1'b0;
+    watchdog_cycles = 200000;
+    gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    ready_left = 0;
+    ready_state = 1'b1;
+    hold_access = 1'b0;
+    noise_when_idle = 1'b1;
+    bist_guard = 0;
+    overlap_checks = 0;
+    overlap_test = 1'b0;
+    copies = 0;
+  endtask
+
+  // Split the +test list at its commas
+  string test_list = "power_virus";
+  string tests [$];
+
+  task automatic split_tests();
+    int first = 0;
+
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i > first) tests.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    if (tests.size() == 0) fail("empty +test list");
+  endtask
+
   // Sequence
   int seed = 1;
 
@@ -1282,44 +1563,59 @@ module irec_tb;
     fetch_history[0] = '0;
     fetch_history[1] = '0;
 
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("transform_points=%d", transform_points));
     void'($value$plusargs("sram_fault=%s", fault_list));
     void'($value$plusargs("sram_fault_run=%d", fault_run));
     void'($urandom(seed));
-    procedural = test_name == "power_virus";
-    load_case();
+    test_name = test_list;
+    split_tests();
     parse_faults();
 
-    // Reset both domains
-    #1.0;
-    rst_core_n = 1'b0;
-    presetn = 1'b0;
-    repeat (12) @(posedge clk_core);
-    fetch_mode = FETCH_RANDOM;
-    #(core_period * 0.3);
-    rst_core_n = 1'b1;
-    @(posedge pclk);
-    #6.0;
-    presetn = 1'b1;
-    repeat (4) @(posedge pclk);
-    note($sformatf("out of reset, clk_core period %0.3f ns", core_period));
+    foreach (tests[number]) begin
+      test_name = tests[number];
+      reset_bench();
+      procedural = test_name == "power_virus";
+      load_case();
 
-    case (test_name)
-      "power_virus": run_power_virus();
-      "inter_sizes": run_pictures(15, 40);
-      "overlap_mix": run_overlap_mix();
-      "pred_quant": run_pictures(0, 100);
-      "dc_rate": run_dc_rate();
-      "stalls": run_stalls();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "config": run_config();
-      "bist": run_bist();
-      "narrow": run_narrow();
-      default: fail("unknown +test name");
-    endcase
+      // Reset both domains
+      #1.0;
+      rst_core_n = 1'b0;
+      presetn = 1'b0;
+      repeat (12) @(posedge clk_core);
+      fetch_mode = FETCH_RANDOM;
+      #(core_period * 0.3);
+      rst_core_n = 1'b1;
+      @(posedge pclk);
+      #6.0;
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+      test_cycle = cycle;
+      note($sformatf("out of reset, clk_core period %0.3f ns", core_period));
+
+      case (test_name)
+        "power_virus": run_power_virus();
+        "inter_sizes": run_pictures(15, 40);
+        "overlap_mix": run_overlap_mix();
+        "pred_quant": run_pictures(0, 100);
+        "dc_rate": run_dc_rate();
+        "stalls": run_stalls();
+        "core_reset": run_core_reset();
+        "apb_reset": run_apb_reset();
+        "config": run_config();
+        "bist": run_bist();
+        "narrow": run_narrow();
+        "dc_tie": run_pictures(0, 100);
+        "ac_rescale": run_pictures(0, 100);
+        "empty_beats": run_pictures(10, 90);
+        "apb_copy_reset": run_apb_copy_reset();
+        "broken_framing": run_recovery();
+        "random_stream": run_recovery();
+        default: fail("unknown +test name");
+      endcase
+      note("done");
+    end
 
     if (!finished) begin
       finished = 1'b1;
