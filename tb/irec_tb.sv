@@ -1373,7 +1373,14 @@ module irec_tb;
     if (picture_sample[2] - picture_sample[1] != trial_length)
       fail("the expectations at the two widths differ in length");
     // Step one cycle at a time, which also moves presetn against pclk
-    for (int delay = 8; delay <= 24; delay++) begin
+    // The sweep goes past 24 cycles, or below 8, until presetn has fallen
+    // both before and after the copy.
+    for (int delay = 8; delay <= 24 || (delay <= 48 && wide == 0); delay++) begin
+      apb_copy_trial(delay, 1 + delay % 3);
+      if (trial_wide) wide++;
+      else narrow++;
+    end
+    for (int delay = 7; delay >= 0 && narrow == 0; delay--) begin
       apb_copy_trial(delay, 1 + delay % 3);
       if (trial_wide) wide++;
       else narrow++;
