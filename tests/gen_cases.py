@@ -581,7 +581,7 @@ def broken_framing(rng):
 
 
 def random_beat(rng, last):
-    mb_start = int(rng.random() < 0.08) and not last
+    mb_start = int(rng.random() < 0.08 and not last)
     header = rng.getrandbits(32)
     header &= ~(3 << 11)
     header |= int(rng.random() < 0.3) << 11 | int(rng.random() < 0.1) << 12
