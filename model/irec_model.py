@@ -22,7 +22,7 @@ def sat10(value):
 class Macroblock:
     def __init__(self, mquant=1, halfqp=0, nonuniform=0, intra=0, fieldtx=0,
                  acpred=0, overlap=0, pic_start=0, pic_last=0, ttblk=None,
-                 blocks=None):
+                 blocks=None, splits=None):
         self.mquant = mquant
         self.halfqp = halfqp
         self.nonuniform = nonuniform
@@ -35,6 +35,9 @@ class Macroblock:
         self.ttblk = list(ttblk) if ttblk is not None else [0] * 6
         self.blocks = ([list(block) for block in blocks] if blocks is not None
                        else [[] for _ in range(6)])
+        self.splits = ([None if split is None else list(split)
+                        for split in splits] if splits is not None
+                       else [None] * 6)
 
     def __repr__(self):
         flags = ["halfqp", "nonuniform", "intra", "fieldtx", "acpred",
@@ -86,20 +89,44 @@ def slot_word(position, level):
     return ((level & 0xFFF) << 6) | (position & 63)
 
 
+def default_split(count):
+    """Slots of each beat of a block: pairs, then a single if one is left."""
+    return [2] * (count // 2) + [1] * (count % 2) or [0]
+
+
+def check_split(split, count):
+    if not split or any(slots not in (0, 1, 2) for slots in split):
+        raise ValueError(f"bad beat split {split}")
+    if sum(split) != count:
+        raise ValueError(f"beat split {split} does not carry {count} "
+                         f"coefficients")
+
+
 def link_beats(mb):
+    """Beats of a macroblock, each block split as mb.splits gives or in pairs.
+
+    A split lists the slot count of every beat of the block, so a 0 is an
+    empty beat. The output of the unit does not depend on the split.
+    """
     check_macroblock(mb)
     beats = []
     for number, block in enumerate(mb.blocks):
-        pairs = [block[i:i + 2] for i in range(0, len(block), 2)] or [[]]
-        for index, pair in enumerate(pairs):
+        split = mb.splits[number]
+        if split is None:
+            split = default_split(len(block))
+        check_split(split, len(block))
+        first = 0
+        for index, slots in enumerate(split):
             data = 0
-            for slot, (position, level) in enumerate(pair):
+            for slot, (position, level) in enumerate(
+                    block[first:first + slots]):
                 data |= slot_word(position, level) << (18 * slot)
+            first += slots
             beats.append({
-                "slots": len(pair),
+                "slots": slots,
                 "data": data,
                 "block": number,
-                "block_end": int(index == len(pairs) - 1),
+                "block_end": int(index == len(split) - 1),
                 "mb_start": int(not beats),
                 "header": 0 if beats else header_word(mb),
             })
@@ -114,6 +141,10 @@ def quantizer(mquant):
 
 def ac_step(m, h):
     return 2 * m + (1 if h else 0)
+
+
+def ac_rescale_step(m, h):
+    return ac_step(m, h) - 1
 
 
 def dc_step(m):
@@ -248,9 +279,9 @@ NEIGHBORS = [
 def prediction_direction(dc_top, dc_corner, dc_left, top_available,
                          left_available):
     if top_available and left_available:
-        if abs(dc_left - dc_corner) <= abs(dc_corner - dc_top):
-            return "top"
-        return "left"
+        if abs(dc_top - dc_corner) <= abs(dc_corner - dc_left):
+            return "left"
+        return "top"
     return "top" if top_available else "left"
 
 
@@ -269,7 +300,7 @@ def predict_macroblock(mb, left=None, above=None, above_left=None):
 
     m = quantizer(mb.mquant)
     h = 1 if mb.halfqp else 0
-    step = ac_step(m, h)
+    step = ac_rescale_step(m, h)
     dcstep = dc_step(m)
     own = []
     sources = {"left": left, "above": above, "above_left": above_left,
@@ -298,12 +329,12 @@ def predict_macroblock(mb, left=None, above=None, above_left=None):
 
         # Add AC predictor
         if mb.acpred and direction == "top" and top:
-            neighbor_step = ac_step(top.m, top.h)
+            neighbor_step = ac_rescale_step(top.m, top.h)
             for j in range(1, 8):
                 value = rescale(top.first_row[j - 1], neighbor_step, step)
                 raster[0][j] = sat12(raster[0][j] + value)
         if mb.acpred and direction == "left" and side:
-            neighbor_step = ac_step(side.m, side.h)
+            neighbor_step = ac_rescale_step(side.m, side.h)
             for i in range(1, 8):
                 value = rescale(side.first_column[i - 1], neighbor_step, step)
                 raster[i][0] = sat12(raster[i][0] + value)
