@@ -13,24 +13,24 @@ gds = "build/flow/6_final.gds"
 # The chip drops its TopMetal2 grid onto the five TopMetal1 pins of each rail
 # on the north edge. Each point is the centre of one pin's 18 x 10 um box, as
 # the pdn stage of the 18 um straps gives its VDD and VSS bterms (die
-# 3260.16 x 1630.08 um); sign-off feeds a 5 um square at each point, less than
+# 3267.84 x 1633.92 um); sign-off feeds a 5 um square at each point, less than
 # the pin that the chip's vias land on. The pdn stage puts every pin on the strap nearest a
 # tenth, three tenths, half, seven tenths and nine tenths of the width, so
 # read the boxes again whenever synthesis resizes the core.
 [power]
 sources.VDD = [
-  ["TopMetal1", 305.52, 1625.08],
-  ["TopMetal1", 957.57, 1625.08],
-  ["TopMetal1", 1609.62, 1625.08],
-  ["TopMetal1", 2261.67, 1625.08],
-  ["TopMetal1", 2913.72, 1625.08],
+  ["TopMetal1", 306.28, 1628.92],
+  ["TopMetal1", 959.87, 1628.92],
+  ["TopMetal1", 1613.46, 1628.92],
+  ["TopMetal1", 2267.05, 1628.92],
+  ["TopMetal1", 2920.64, 1628.92],
 ]
 sources.VSS = [
-  ["TopMetal1", 328.52, 1625.08],
-  ["TopMetal1", 980.57, 1625.08],
-  ["TopMetal1", 1632.62, 1625.08],
-  ["TopMetal1", 2284.67, 1625.08],
-  ["TopMetal1", 2936.72, 1625.08],
+  ["TopMetal1", 329.28, 1628.92],
+  ["TopMetal1", 982.87, 1628.92],
+  ["TopMetal1", 1636.46, 1628.92],
+  ["TopMetal1", 2290.05, 1628.92],
+  ["TopMetal1", 2943.64, 1628.92],
 ]
 
 # DRC decks
@@ -114,6 +114,11 @@ reason = "no register has a field in bits 12, 13 or 15, and ID has zeros there, 
 what = "unread_input"
 names = ["coef_header[13]", "coef_header[14]", "coef_header[15]"]
 reason = "reserved header bits, which the interface document says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_block[0]", "coef_block[1]", "coef_block[2]"]
+reason = "the link input numbers the blocks from the block ends, so that a stream with wrong block numbers cannot stop the link; a stream that keeps the framing sends the same numbers"
 
 [[allow]]
 what = "unread_input"
