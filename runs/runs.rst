@@ -332,6 +332,21 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.031 fast, +0.053 slow after the detour
      - 2.646 on the routed slow SPEF
      - F16 and F17: a full pass from an empty build
-The mutant check and its survivors are in the record M1: mutants and their
-survivors. The cell counts of the first synthesis are in the record Sizing of the first
+   * - F18
+     - a4a5396
+     - every stage in an empty build folder of a fresh clone on a new machine, ``make views`` at commit a4a5396 (detour stage of commit 535095b), 2.8 hours: core 3,267.84 x 1,633.92 um, placed setup -0.334 ns; 0 overflows at all global routes; detailed route 5 violations, 147 antenna nets; ECO 1 violation, 0 antenna nets; reroute 0 violations; detour 0 nets; full sign-off at 535095b: SIGNOFF FAIL, structure (3 unread ``coef_block`` inputs), drc (13 markers at narrow supply via stacks), clocks (port skew 0.630 ns, limit 0.5)
+     - -0.017 after the tree; -0.056 after ``grepair``; +0.015 after the ECO, the reroute and the detour
+     - +0.029 after the tree; -0.043 after ``grepair``; +0.019 fast, +0.029 slow after the ECO
+     - 2.967 on the routed slow SPEF
+     - F18 and F19: the repaired RTL from an empty build
+   * - F19
+     - a4a5396
+     - F18's stages to the detour, kept; fill stage of commit ba3c295 (86 narrow VDD via stacks removed); full sign-off: SIGNOFF OPEN, 27 checks pass, clocks open on the port skew of ``clk_core`` at the slow corner (0.630 ns, limit 0.5)
+     - +0.015 at sign-off
+     - +0.019 fast, +0.030 slow at sign-off
+     - 2.967 on the routed slow SPEF
+     - F18 and F19: the repaired RTL from an empty build
+
+The mutant checks and their survivors are in the records M1: mutants and their
+survivors, and M2: mutants on the repaired RTL. The cell counts of the first synthesis are in the record Sizing of the first
 synthesis.
