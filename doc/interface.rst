@@ -64,7 +64,8 @@ unless the table says otherwise.
      - 3
      - ``clk_core``
      - west
-     - block index 0 to 5
+     - block index 0 to 5; the unit counts blocks from the block ends and
+       does not read it
    * - ``coef_block_end``
      - in
      - 1
