@@ -191,7 +191,7 @@ Figures come from the runs and commits named in each row; the run records in
 
 `runs/signoff.csv` holds the F19 sign-off figures, written by `signoff run
 --record` through `make signoff SIGNOFF_FLAGS=--record`. The commits after
-ba3c295 change only records, the README and `signoff/pending`.
+ba3c295 change only records, documents and the README.
 
 ## Using the repository
 
