@@ -262,6 +262,111 @@ dict for {side iterms} $channel_sinks {
   puts "cts: [llength $iterms] $side channel registers hung on the trunk's base"
 }
 
+# Find the registers on the core clock's port paths
+# Sign-off holds each of them within 0.5 ns of the mean clock arrival of all
+# the core clock's registers. The builder balances all sinks as one set and
+# reaches the ends of the band round the macro columns. In run F18 the routed
+# tree reached the sample link's registers 0.37 ns later than its estimate
+# had, and 0.63 ns after the mean. These registers therefore get branches of
+# their own below, each delayed to the mean.
+set port_registers [dict create]
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name in {clk_core pclk test_mode scan_en} || [string match scan_in* $name]} continue
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  if {[string match scan_out* [get_name $port]]} continue
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+}
+set port_sinks {}
+foreach iterm [[$block findNet $tap_net] getITerms] {
+  if {[$iterm isOutputSignal] || ![dict exists $port_registers [[$iterm getInst] getName]]} continue
+  lappend port_sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+}
+
+# Group them by position along the band
+# The interfaces sit apart: the coefficient link at the west edge, the fetch
+# stages at a third and two thirds, the sample link at the east edge.
+set port_group_gap 200.0
+set port_groups {}
+set gap [expr {round($port_group_gap * $dbu)}]
+foreach sink [lsort -integer -index 1 $port_sinks] {
+  if {[llength $port_groups] && [lindex $sink 1] - [lindex [lindex $port_groups end end] 1] <= $gap} {
+    lset port_groups end [concat [lindex $port_groups end] [list $sink]]
+  } else {
+    lappend port_groups [list $sink]
+  }
+}
+
+# Run a chain of trunk cells from the trunk's last net but one to each group
+# One feed cell beside the trunk drives every chain, so the trunk and the clock
+# gates behind it see a single load. Each chain turns north or south at the
+# trunk, then runs along the band, with a cell every clock_buffer_distance and
+# the group's own root at its centre.
+set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
+set port_feed [odb::dbNet_create $block clock_port_feed_net]
+$port_feed setSigType CLOCK
+set feed_cell [odb::dbInst_create $block $trunk_master clock_port_feed]
+[$feed_cell findITerm A] connect [[[lindex $trunk end] findITerm A] getNet]
+[$feed_cell findITerm X] connect $port_feed
+$feed_cell setLocation {*}[[lindex $trunk end-1] getLocation]
+$feed_cell setPlacementStatus PLACED
+lassign [$feed_cell getLocation] feed_x feed_y
+set spacing [expr {round($clock_buffer_distance * $dbu)}]
+set port_branches {}
+set group_number 0
+foreach group $port_groups {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set length [expr {abs($y - $feed_y) + abs($x - $feed_x)}]
+  set points {}
+  for {set along $spacing} {$along < $length} {incr along $spacing} {
+    if {$along <= abs($y - $feed_y)} {
+      lappend points [list $feed_x [expr {$feed_y + ($y > $feed_y ? $along : -$along)}]]
+    } else {
+      set across [expr {$along - abs($y - $feed_y)}]
+      lappend points [list [expr {$feed_x + ($x > $feed_x ? $across : -$across)}] $y]
+    }
+  }
+  lappend points [list $x $y]
+  set net $port_feed
+  set index 0
+  foreach point $points {
+    set cell [odb::dbInst_create $block $trunk_master clock_port_${group_number}_$index]
+    set next [odb::dbNet_create $block clock_port_${group_number}_${index}_net]
+    $next setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $next
+    $cell setLocation {*}$point
+    $cell setPlacementStatus PLACED
+    if {$index == 0} {
+      set head $cell
+    }
+    set net $next
+    incr index
+  }
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend port_branches [list $head [$net getName] [lmap sink $group {[[lindex $sink 0] getInst] getName}]]
+  puts [format "cts: %d port registers at (%.1f, %.1f) on a branch of %d trunk cells" \
+    [llength $group] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $index]
+  incr group_number
+}
+
 # Drive the side branches from a buffer of their own
 # The base's long wires to both columns would otherwise slow the edge that
 # climbs the trunk by about 0.5 ns.
@@ -305,7 +410,7 @@ puts "cts: $gate_count clock gates fed from [$gate_feed getName]"
 # a root is given. It cannot find escaped names, so the gated nets are renamed,
 # and it skips a net driven by a cell from its own list, so the trunk cell is
 # kept out of that list.
-set clock_nets [list $tap_net pclk {*}$channel_nets [$gate_net getName]]
+set clock_nets [list $tap_net pclk {*}$channel_nets [$gate_net getName] {*}[lmap branch $port_branches {lindex $branch 1}]]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
@@ -451,6 +556,58 @@ foreach net $branches {
 puts "cts: $moved registers moved from branch nets onto leaves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay each port branch until its registers meet the core clock's mean
+# The cells go ahead of the branch's first trunk cell, each the one whose
+# delay at the slow corner comes nearest the shortfall. A branch that is late
+# without them cannot be helped here, and is reported.
+set port_arrival_tolerance 0.1
+set port_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_8 0.1}
+for {set round 1} {$round <= 6} {incr round} {
+  set latency {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set latency [$inst getName] [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
+  set added 0
+  foreach branch $port_branches {
+    lassign $branch head net names
+    set times [lmap name $names {dict get $latency $name}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "cts: round %d, %d registers on %s at %.3f to %.3f ns, mean %.3f against %.3f" $round [llength $times] $net \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $target]
+    set excess [expr {$target - $mean}]
+    if {$excess < -$port_arrival_tolerance} {
+      puts [format "cts: warning, %s is %.3f ns late with no delay cell" $net [expr {-$excess}]]
+    }
+    if {$excess < $port_arrival_tolerance} continue
+    set cell {}
+    foreach {candidate step} $port_delay_cells {
+      if {$cell eq {} || abs($step - $excess) < $best} {
+        set cell $candidate
+        set best [expr {abs($step - $excess)}]
+      }
+    }
+    set pin [$head findITerm A]
+    set feeder [$pin getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] [$head getName]_delay_$round]
+    set delay_net [odb::dbNet_create $block [$head getName]_delay_${round}_net]
+    $delay_net setSigType CLOCK
+    $pin disconnect
+    $pin connect $delay_net
+    [$delay findITerm A] connect $feeder
+    [$delay findITerm X] connect $delay_net
+    $delay setLocation {*}[$head getLocation]
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  puts "cts: round $round added $added port branch delay cells"
+  if {!$added} break
+  estimate_parasitics -placement
+}
 
 # Measure the macros' lead over their port registers at the slow corner
 proc macro_leads {leaves} {
