@@ -446,15 +446,24 @@ macroblock, and block 0 follows block 5 of the macroblock before. S is 0 with
 ``MODE.HSMOOTH`` clear and 97 with it set, because the horizontal edges are
 smoothed in a pass of their own.
 
-With ``smp_ready`` high and a beat offered in every cycle, the interval
-between the acceptance of the first beats of macroblocks m and m + n of one
-picture is at most the sum of T over macroblocks m to m + n - 1 plus 3R
-cycles, away from the start and end of the picture. The 3R allows for the
-short blocks that the link input and the inverse-scan buffer can hold ahead
-of the readout, which let a single interval exceed its T. This term is set
-from simulation rather than derived: the largest excess measured over random
-mixes of block sizes was 3R - 4. The picture start
-and the flush stall the link as described below.
+With ``smp_ready`` high and a beat offered in every cycle, the first beats of
+macroblocks m and m + n of one picture are accepted at most the sum of T over
+macroblocks m to m + n - 1 plus A cycles apart, away from the start and end of
+the picture. A is 5R with ``MODE.HSMOOTH`` clear and 5R + S with it set.
+
+A covers the work of earlier macroblocks that is still ahead of macroblock m
+when its first beat is accepted. At that point the inverse-scan buffer and
+the link input hold at most five blocks of the macroblock before m: the one
+being read out, one in the other half of the buffer, and one behind each of
+the three other beats that the link input can hold (the two stages of its
+delay line and the other entry of its skid buffer). Reading them out takes at
+most 5R cycles. With ``HSMOOTH`` set, the rows of the macroblock before m
+replace those of the macroblock three before m in the smoother, so the
+readout can also wait for that macroblock's horizontal pass. The rows of that
+macroblock and of its right neighbor have all been read out by then, so its
+pass ends within S cycles.
+
+The picture start and the flush stall the link as described below.
 
 .. list-table::
    :header-rows: 1

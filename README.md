@@ -152,9 +152,10 @@ Open (each miss stands in `signoff/pending`):
   3.2 times the planned 0.70 mm2 of cells at placement), so the core is
   3,267.84 x 1,633.92 um instead of the planned 2,460 x 1,230 um, and the
   logic also fills the macro channels (design review L2);
-* the rate bound of the interface document's Latency and rate section has
-  a term set from simulation, not derived, and the bench's rate checks
-  still test the earlier, simpler rule, which the measured cases meet;
+* the bench's rate checks hold the mean interval between macroblocks to the
+  earlier, simpler rule (the larger of a macroblock's beats and
+  384 / `TRANSFORM_POINTS` cycles, and 97 with `HSMOOTH`), not to the bound of
+  the interface document's Latency and rate section;
 * the scan orders are the project's own rule-defined orders, not the tables
   of SMPTE 421M.
 
