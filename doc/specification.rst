@@ -491,7 +491,15 @@ with branches east and west along the band. The macros and the port
 registers in their channels branch from the base of the trunk, through a
 buffer of their own, so that the trunk's edge stays sharp. Each clock gate is
 copied once for every 400 um region that its registers occupy, and the copies
-take their clock one trunk stage early through a tree of their own. Repeated
+take their clock one trunk stage early through a tree of their own. The
+registers on the paths of the ``clk_core`` ports (the coefficient link at the
+west edge, the two fetch bus stages, the sample link at the east edge, and a
+few reset and link registers in the corridor) hang on branches of their own,
+one a group, each a chain of sg13g2_buf_16 from beside the trunk with delay
+cells ahead of it. The delay cells bring each group to within 0.1 ns of the
+estimated mean arrival of all ``clk_core`` registers, since every port
+register must stay within 0.5 ns of that mean, and the builder's own tree
+reached the ends of the band up to 0.63 ns after it (run F18). Repeated
 clock wire costs about 0.5 ns/mm at the slow corner. On the planned core the
 farthest registers were about 2.3 mm from the pin, which gave a planned
 insertion delay of 2.6 ns against the limit of 3.0 ns. On the core of 3,243 x
