@@ -198,6 +198,8 @@ module irec_tb;
 
   // Test controls
   int transform_points = 4;
+  int rate_allowance = 0;
+  bit allowance_given = 1'b0;
   longint watchdog_cycles = 200000;
   int gap_percent = 0;
   int ready_mode = READY_ALWAYS;
@@ -845,6 +847,95 @@ module irec_tb;
     if (mean > real'(bound)) fail($sformatf("mean macroblock interval %0.2f above %0d", mean, bound));
   endtask
 
+  // Macroblock work from the beats
+  int mb_work [MB_DEPTH];
+
+  task automatic find_mb_work();
+    int readout = 64 / transform_points;
+    int mb = -1;
+    int block = 0;
+    int beats = 0;
+    int first_slot = -1;
+    int waiting;
+    int ready;
+    int previous = 0;
+    int lost = 0;
+    bit intra = 1'b0;
+    bit acpred = 1'b0;
+    logic [79:0] word;
+
+    for (int i = 0; i < stim_count; i++) begin
+      word = beat_word(i);
+      if (word[42]) begin
+        mb++;
+        block = 0;
+        beats = 0;
+        first_slot = -1;
+        lost = 0;
+        intra = word[51];
+        acpred = word[51] && word[53];
+        if (mb < MB_DEPTH) mb_work[mb] = 0;
+      end
+      if (mb < 0 || mb >= MB_DEPTH) continue;
+      if (first_slot < 0 && word[38:37] != 2'd0) first_slot = beats;
+      beats++;
+      if (!word[43]) continue;
+
+      // Find when the block is ready
+      // A block with no slot settles its DC differential at its last beat.
+      waiting = !intra ? 0 : first_slot >= 0 ? first_slot : beats - 1;
+      ready = beats > 4 + waiting ? beats : 4 + waiting;
+      if (intra && block == 0 && ready < (acpred ? 18 : 12)) ready = acpred ? 18 : 12;
+
+      // Add its readout and any cycle lost between the buffer halves
+      mb_work[mb] += ready > readout ? ready : readout;
+      if (ready >= readout && previous <= readout && lost < 3) begin
+        mb_work[mb]++;
+        lost++;
+      end
+      previous = ready;
+      block++;
+      beats = 0;
+      first_slot = -1;
+    end
+  endtask
+
+  // Check every window of macroblock starts against the sum of T
+  task automatic check_windows(input int number, input int first, input int last, input logic hsmooth);
+    int readout = 64 / transform_points;
+    int smoothing = hsmooth ? 97 : 0;
+    int allowance = allowance_given ? rate_allowance : 5 * readout + smoothing;
+    longint total;
+    longint interval;
+    longint worst = 0;
+    longint worst_interval = 0;
+    longint worst_total = 0;
+    int worst_first = -1;
+    int worst_last = -1;
+
+    find_mb_work();
+    for (int m = first; m < last; m++) begin
+      total = 0;
+      for (int n = m + 1; n <= last; n++) begin
+        total += mb_work[n - 1] > smoothing ? mb_work[n - 1] : smoothing;
+        interval = mb_time[n] - mb_time[m];
+        if (worst_first < 0 || interval - total > worst) begin
+          worst = interval - total;
+          worst_interval = interval;
+          worst_total = total;
+          worst_first = m;
+          worst_last = n;
+        end
+      end
+    end
+    note($sformatf("windows of picture %0d: largest excess over the sum of T %0d cycles (macroblocks %0d to %0d), allowance %0d",
+                   number, worst, worst_first, worst_last, allowance));
+    if (worst > allowance)
+      fail($sformatf("macroblocks %0d to %0d of picture %0d started %0d cycles apart, bound %0d (sum of T %0d, allowance %0d), %0d over",
+                     worst_first, worst_last, number, worst_interval, worst_total + allowance, worst_total, allowance,
+                     worst - allowance));
+  endtask
+
   // Power virus
   task automatic run_power_virus();
     real mean;
@@ -860,6 +951,7 @@ module irec_tb;
     finish_pictures();
     check_rate(1, VIRUS_MBS - 1, 1'b0, mean);
     $display("FIGURE mb_cycles %0.2f", mean);
+    check_windows(0, 1, VIRUS_MBS - 1, picture_mode[0][1]);
   endtask
 
   // Pictures in order, one commit each
@@ -895,6 +987,7 @@ module irec_tb;
       last = mb_of_beat(picture_beat[number + 1]) - 1;
       note($sformatf("rate of picture %0d: width %0d, mode %0d", number, picture_width[number], picture_mode[number]));
       check_rate(first + 4, last - 4, picture_mode[number][1], mean);
+      check_windows(number, first + 4, last - 4, picture_mode[number][1]);
       if (mean > worst) worst = mean;
     end
     $display("FIGURE %s %0.2f", figure, worst);
@@ -1573,6 +1666,7 @@ module irec_tb;
     void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("transform_points=%d", transform_points));
+    allowance_given = $value$plusargs("rate_allowance=%d", rate_allowance) != 0;
     void'($value$plusargs("sram_fault=%s", fault_list));
     void'($value$plusargs("sram_fault_run=%d", fault_run));
     void'($urandom(seed));
