@@ -426,8 +426,9 @@ and once it is ready, L_k cycles after its first beat has been written:
 
 * L_k is the larger of B_k, the number of beats of the block, and 4 + e_k,
   where e_k is the number of beats of an intra block ahead of its first beat
-  with a slot (0 for an inter block, or when the first beat carries one). The
-  four cycles are those of the DC loop.
+  with a slot (0 for an inter block, or when the first beat carries one, and
+  B_k - 1 for an intra block with no slot at all). The four cycles are those
+  of the DC loop.
 * For block 0 of an intra macroblock, L_0 is at least 12, or 18 with
   ``ACPRED``, because its DC prediction waits until the neighbors of the
   macroblock have been rescaled, which starts when the header reaches the

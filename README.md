@@ -152,10 +152,11 @@ Open (each miss stands in `signoff/pending`):
   3.2 times the planned 0.70 mm2 of cells at placement), so the core is
   3,267.84 x 1,633.92 um instead of the planned 2,460 x 1,230 um, and the
   logic also fills the macro channels (design review L2);
-* the bench's rate checks hold the mean interval between macroblocks to the
-  earlier, simpler rule (the larger of a macroblock's beats and
-  384 / `TRANSFORM_POINTS` cycles, and 97 with `HSMOOTH`), not to the bound of
-  the interface document's Latency and rate section;
+* the bench holds every window of macroblock starts to the bound of the
+  interface document's Latency and rate section only in the runs that
+  measure the rate (`dc_rate`, `narrow`, `power_virus`), whose pictures
+  are DC-only or fully coded, so the bound's terms for inter blocks, empty
+  beats ahead of a block's first slot and `ACPRED` are not exercised there;
 * the scan orders are the project's own rule-defined orders, not the tables
   of SMPTE 421M.
 
