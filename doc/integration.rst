@@ -30,9 +30,11 @@ Clocks
      - both clock pins
      - each chain stays on one clock
 
-The block's port budgets count from the mean clock arrival at its port
-registers, so the chip's timing of the links sees the block's insertion delay
-as part of its clock.
+The block's port budgets count from the clock arrival at the register
+nearest the mean arrival of all its ``clk_core`` registers, and the clock
+tree brings the port registers of every link to that mean (within 0.1 ns on
+the placement estimate, 0.5 ns at sign-off). The chip's timing of the links
+therefore sees the block's insertion delay as part of its clock.
 
 Pins and neighbors
 ------------------
