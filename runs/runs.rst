@@ -346,6 +346,20 @@ Clock-tree and scan runs on the placed database of P3:
      - +0.019 fast, +0.030 slow at sign-off
      - 2.967 on the routed slow SPEF
      - F18 and F19: the repaired RTL from an empty build
+   * - F20
+     - a4a5396
+     - F18's stages to the scan chains, kept; every stage from the clock tree on at commit da0e971 (the port registers of every ``clk_core`` link on branches of their own), ``make views``, 3.5 hours: 0 overflows; detailed route 4 violations, 143 antenna nets; ECO 3 violations, 1 antenna net, setup -0.286 ns after its slew and capacitance repair put two sg13g2_buf_1 fanout buffers on a predictor path; reroute 0 violations; detour 1 net (a capacitance miss)
+     - -0.014 after the tree; -0.260 after ``grepair``; -0.264 routed; -0.286 after the ECO, the reroute and the detour
+     - +0.029 after the tree; -0.130 after ``grepair``; +0.025 fast, +0.016 slow after the ECO
+     - 2.814 on the routed slow SPEF
+     - F20 and F21: the port registers on branches of their own
+   * - F21
+     - a4a5396
+     - F20's stages, kept; full sign-off at commit 187dc2f: SIGNOFF OPEN, 27 checks pass, slack open on setup in ``func`` at the slow corner (-0.286 ns, 7 endpoints); the port skew of ``clk_core`` passes at every corner (0.176, 0.098 and 0.047 ns, limit 0.5)
+     - -0.286 at sign-off
+     - +0.025 fast, +0.016 slow at sign-off
+     - 2.814 on the routed slow SPEF
+     - F20 and F21: the port registers on branches of their own
 
 The mutant checks and their survivors are in the records M1: mutants and their
 survivors, and M2: mutants on the repaired RTL. The cell counts of the first synthesis are in the record Sizing of the first
